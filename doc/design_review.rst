@@ -1,0 +1,159 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements by three reviewers who
+had no part in it and were given only the requirements and the plan. One took ordinary
+operation, one the limits, errors and mode changes, and one the budgets. Each worked concrete
+cases through the plan by reading, and no tool was run. Only faults that could be shown with a
+failing case were reported. The plan was then fixed, and the specification is the fixed plan.
+The table keeps each finding with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan adapted every tap as w + 2^−m·e·conj(r) with e = y − R·phasor. With one path
+       of \|x\| = 0.5, R = 0.75, m = 8 and the centre tap at 1.0, e = −0.25·phasor, so the tap
+       fell by 4.9e−4 per sample and reached zero after about 1,100 samples of the slot. With
+       \|x\| above R it ran to +2 and clipped.
+     - high
+     - Feedforward w − 2^−m·e(n−1)·conj(x), feedback b + 2^−m·e(n−1)·conj(p), because the
+       combine subtracts the feedback sum. The model and the RTL follow the corrected
+       equations.
+     - ``+test=converge_one_path`` (\|y\| settles at R), ``+test=converge_two_path`` (the
+       envelope error falls)
+   * - R2
+     - The scan flops have no reset pin, so a flop clears only on a clock edge. The register
+       file's gate opened only on a write, so after power-up the antenna, step, reference and
+       echo registers stayed unknown, and the first valid sample gave an unknown capture
+       enable, ``east_res[33]`` and ``irq``. A core reset alone kept the old configuration.
+     - high
+     - All clock gates are forced on while the core is in reset.
+     - ``scripts/four_state``, ``+test=reset_core`` (read-back of every reset value after a
+       reset in mid-traffic)
+   * - R3
+     - The restorer writes phase and error about 40 cycles after a frame starts. With
+       per-frame gates and one enabled slot the stores were gated from cycle 16, e(n) was
+       never written, the next sample of the slot was taken as still in flight, and no frame
+       started again.
+     - high
+     - No per-frame gates. The datapath gate is enabled while a frame is in the pipeline, a
+       sample is queued, a per-slot access is pending, the sweep runs or the core is in reset.
+     - ``+test=single_slot``
+   * - R4
+     - A write request sat in the core's synchronizer while a one-cycle core reset passed.
+       Either the core performed it after the reset while the APB side, having seen the reset
+       status, ended it with PSLVERR, or the core never answered and ``pready`` stayed low
+       until ``presetn``. An APB reset could not withdraw a request that the core took 3 ns
+       after it rose.
+     - high
+     - Every request that reaches the core is answered once. During the core reset and the
+       sweep the answer is an error without effect. An access that reached the core completes
+       there whatever reset cuts the APB side, and the APB side waits for the acknowledge to
+       fall before a new request.
+     - ``+test=reset_core``, ``+test=reset_apb`` (each reset cutting an access, and an access
+       in the first cycle after each reset)
+   * - R5
+     - Samples arrive at one frame per 16 cycles. The plan held a slot seen twice in a row for
+       two or three frames, so the input FIFO rose from one entry to three or four, never
+       drained while traffic continued, and the next jitter dropped samples.
+     - medium
+     - The cadence never stalls. A sample whose slot is still in flight is dropped and counted
+       in DROP_BUSY, and the least spacing of one slot's samples is 64 cycles.
+     - ``+test=repeat_slot`` (the counter, and no later sample lost)
+   * - R6
+     - The restorer read slot 9's state word at cycle 4 and wrote it at 7, and an APB delay
+       write read it at 5 and wrote at 8, so the new error was overwritten with the old one.
+       In the other order the delay was lost although the access returned OKAY.
+     - medium
+     - The frame controller owns all memory accesses, never reads a word while a write of it
+       is pending, and lands each per-slot write atomically in free cycles before the access
+       is acknowledged.
+     - ``+test=slot_writes`` (every slot's delay written during full traffic, read back, results
+       against the model)
+   * - R7
+     - The kit's flow reaches about 300 ps of insertion delay with an LVT BUFx12 tree at
+       52,000 cells. RVT BUFx12 is 1.26 times slower at SS (55.1 against 43.7 ps), about
+       370 ps, and a clock-gate stage adds 36 to 54 ps, so 410 to 430 ps against the 350 ps
+       limit. The planned lane and store gates never closed at full rate anyway.
+     - high
+     - LVT or SLVT tree and gates on M5 to M7 from a pin at the middle of the north edge,
+       gates only where the clock stops for long, 300 ps budgeted.
+     - ``scripts/clock_report`` after each clock-tree run
+   * - R8
+     - Copy A's E register drives copy B's W register directly. At FF the data arrive about
+       48 ps after A's clock, against 10 ps of uncertainty, about 2 ps of hold and about
+       18 ps of derate on two trees that share no path. About 18 ps of slack remain before
+       the offset of B's W clock from A's E clock, which the 80 ps skew limit alone allows
+       to reach 80 ps.
+     - medium
+     - Port registers within 20 ps of the mean arrival, and minimum port delays of zero
+       counted from that arrival, so the block's own hold check covers the seam.
+     - ``scripts/seam_timing`` (two abutted copies at SS and FF after the clock tree and at
+       sign-off)
+   * - R9
+     - Five hold buffers on each of the 2,128 SRAM inputs are about 10,600 cells (780 um²).
+       Scan flops, 4,096 word registers and about 2,800 echo flops add about 3,300 um², so the
+       cells come to 8,000 to 9,500 um² and the planned die of 270 by 208 um reads about 57%.
+     - medium
+     - First die of 280.8 by 216 um. SRAM input hold met by clocking the macros about 50 ps
+       early. Outline fixed from the measured area at RTL freeze, and FF_LANES chosen on the
+       placed cell count.
+     - ``scripts/check_floorplan`` on each placed run, cell counts in runs/ at the first
+       synthesis and placement
+   * - R10
+     - At FF_LANES = 3 five macros a tier with two channels left one pin edge facing another
+       macro's back or the core edge. At FF_LANES = 1 the outline is about 234 by 180 um, so
+       two 84 um tiers leave a spine of about 12 um, which the echo search alone overfills.
+     - medium
+     - The floorplan script places macros by role and count, with a third channel at ten
+       macros and the central units moved into the channels at six.
+     - ``scripts/check_floorplan`` at the chosen FF_LANES, a placement at each other size in
+       runs/ before FF_LANES is fixed
+   * - O1
+     - Four identical instances need different antenna numbers, and the plan gave no place to
+       set one.
+     - low
+     - CTRL.antenna, cleared by a core reset together with CTRL.enable, so that a reset
+       instance captures nothing.
+     - ``+test=workload``, ``+test=reset_core``
+   * - O2
+     - A delay of 49 with feedback tap 15 needs p(n − 65), one phase beyond the 64 held.
+     - low
+     - A SLOT_CFG delay outside 1 to 48 is refused with PSLVERR.
+     - ``+test=apb_errors``
+   * - O3
+     - The envelope autocorrelation of a signal sampled at twice its bandwidth peaks at lag 1
+       and carries the squared envelope mean at every lag, so the plain peak search found the
+       main lobe.
+     - low
+     - The mean is removed, the search starts at a programmed first lag (2 after reset), and
+       38-bit accumulators hold the largest count (4095 · 4096² < 2^36).
+     - ``+test=echo``
+   * - O4
+     - A dropped sample must leave the slot's circular histories consistent, and the plan kept
+       no pointer for them.
+     - low
+     - Not needed in the form proposed. The histories are kept in shift order, so no pointer
+       exists, and a dropped sample starts no frame and writes nothing.
+     - ``+test=repeat_slot``, ``+test=overrun``
+   * - O5
+     - In shift mode a chain that passes from ``pclk`` flops to ``clk`` flops has a hold race,
+       because the two trees are not balanced against each other.
+     - low
+     - A lockup latch wherever a chain changes clock or clock edge.
+     - ``scripts/scan_shift``
+   * - O6
+     - A 16 by 12 multiply with its accumulation may not fit about 900 ps of logic at SS in
+       LVT.
+     - low
+     - Two stages inside the lane's fixed latency where placed timing asks for it, LVT as the
+       main threshold and SLVT at most 25% of cells.
+     - placed timing and the Vt share in runs/

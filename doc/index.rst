@@ -1,0 +1,14 @@
+=========
+Vechta-EQ
+=========
+
+Vechta-EQ is an ASAP7 macro that equalizes FM multipath for 128 channel slots of one antenna
+at 800 MHz. Four instances abut in the SoC, one per antenna.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
