@@ -1,0 +1,208 @@
+module eq_phase_store (
+  input  logic               clk,
+
+  input  logic               init_active,
+
+  input  logic [1:0]         macro_ce,
+  input  logic [1:0]         macro_we,
+  input  logic [7:0]         macro_addr [2],
+  input  logic               write_late,
+  input  logic               write_slot,
+
+  input  logic               state_load,
+  input  logic               window_load,
+  input  logic               error_load,
+  output logic               state_enable,
+  output logic [23:0]        frame_error,
+
+  input  logic               restorer_valid,
+  input  logic [11:0]        restorer_phase,
+  input  logic signed [11:0] restorer_err_i,
+  input  logic signed [11:0] restorer_err_q,
+
+  input  logic [5:0]         slot_wdelay,
+  input  logic               slot_wenable,
+  output logic [5:0]         slot_rdelay,
+  output logic               slot_renable,
+
+  output logic [23:0]        fb_reg_filter,
+  output logic [23:0]        fb_reg_update
+);
+
+  localparam int PHASE_BITS = 12;
+  localparam int WINDOW = 20;
+
+  // state word fields above the sixteen newest phases
+  localparam int DELAY_LSB = 192;
+  localparam int ENABLE_BIT = 200;
+  localparam int ERROR_LSB = 201;
+  localparam int STATE_TOP = 224;
+
+  localparam logic [255:0] INITIAL_STATE = 256'(1) << ENABLE_BIT | 256'(1) << DELAY_LSB;
+
+  logic [255:0] macro_wdata [2];
+  logic [255:0] macro_rdata [2];
+  logic [1:0]   read_q;
+  logic [1:0]   read_word_q;
+
+  // p(n-1)..p(n-16) with the state, then p(n-17)..p(n-32), p(n-33)..p(n-48), p(n-49)..p(n-64)
+  logic [STATE_TOP:0] state_q;
+  logic [191:0]       history_q [3];
+
+  logic [23:0]  error_frame_q;
+  logic [23:0]  error_stream_q;
+  logic [11:0]  result_phase_q;
+  logic [23:0]  result_error_q;
+
+  logic [5:0]   delay;
+  logic [PHASE_BITS*80-1:0] history;
+  logic [PHASE_BITS*WINDOW-1:0] window_choice [16];
+  logic [PHASE_BITS*WINDOW-1:0] window_q;
+  logic [11:0]  window_head [5];
+  logic [1:0]   fine_q;
+  logic [11:0]  filter_phase_q;
+  logic [11:0]  update_phase_q;
+
+  logic signed [11:0] filter_cos;
+  logic signed [11:0] filter_sin;
+  logic signed [11:0] update_cos;
+  logic signed [11:0] update_sin;
+
+  // macros
+  for (genvar k = 0; k < 2; k++) begin : g_macro
+    eq_sram u_sram (
+      .clk   (clk),
+      .ce    (macro_ce[k]),
+      .we    (macro_we[k]),
+      .addr  (macro_addr[k]),
+      .wdata (macro_wdata[k]),
+      .rdata (macro_rdata[k])
+    );
+  end
+
+  // word registers, loaded in the cycle after each read
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      read_q[k] <= macro_ce[k] && !macro_we[k];
+      read_word_q[k] <= macro_addr[k][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q[0] && !read_word_q[0]) begin
+      state_q <= macro_rdata[0][STATE_TOP:0];
+    end
+    if (read_q[0] && read_word_q[0]) begin
+      history_q[0] <= macro_rdata[0][191:0];
+    end
+    if (read_q[1] && !read_word_q[1]) begin
+      history_q[1] <= macro_rdata[1][191:0];
+    end
+    if (read_q[1] && read_word_q[1]) begin
+      history_q[2] <= macro_rdata[1][191:0];
+    end
+  end
+
+  // state of the frame
+  assign state_enable = state_q[ENABLE_BIT];
+  assign delay = state_q[DELAY_LSB +: 6];
+
+  always_ff @(posedge clk) begin
+    if (state_load) begin
+      error_frame_q <= state_q[ERROR_LSB +: 24];
+    end
+    if (error_load) begin
+      error_stream_q <= error_frame_q;
+    end
+  end
+
+  assign frame_error = error_stream_q;
+
+  // restorer result, held until the late write
+  always_ff @(posedge clk) begin
+    if (restorer_valid) begin
+      result_phase_q <= restorer_phase;
+      result_error_q <= {restorer_err_q, restorer_err_i};
+    end
+  end
+
+  // write data
+  always_comb begin
+    macro_wdata[0] = '0;
+    macro_wdata[1] = '0;
+    if (init_active) begin
+      if (!macro_addr[0][0]) begin
+        macro_wdata[0] = INITIAL_STATE;
+      end
+    end else begin
+      if (write_late) begin
+        // new phase and error, delay and enable as re-read
+        macro_wdata[0][STATE_TOP:0] = {result_error_q,
+                                       state_q[ENABLE_BIT:DELAY_LSB],
+                                       state_q[179:0],
+                                       result_phase_q};
+      end else if (write_slot) begin
+        macro_wdata[0][STATE_TOP:0] = {state_q[STATE_TOP:ERROR_LSB],
+                                       slot_wenable,
+                                       state_q[199:198],
+                                       slot_wdelay,
+                                       state_q[191:0]};
+      end else begin
+        macro_wdata[0][191:0] = {history_q[0][179:0], state_q[191:180]};
+      end
+
+      // older words, shifted by one phase
+      if (!macro_addr[1][0]) begin
+        macro_wdata[1][191:0] = {history_q[1][179:0], history_q[0][191:180]};
+      end else begin
+        macro_wdata[1][191:0] = {history_q[2][179:0], history_q[1][191:180]};
+      end
+    end
+  end
+
+  // per-slot read data, valid while the access is acknowledged
+  assign slot_rdelay = state_q[DELAY_LSB +: 6];
+  assign slot_renable = state_q[ENABLE_BIT];
+
+  // phase window p(n-4g) .. p(n-4g-19) with g = delay / 4, entry 0 of history being a dummy
+  assign history = {180'd0, history_q[2], history_q[1], history_q[0], state_q[191:0], 12'd0};
+
+  for (genvar g = 0; g < 16; g++) begin : g_window
+    assign window_choice[g] = history[PHASE_BITS * 4 * g +: PHASE_BITS * WINDOW];
+  end
+
+  for (genvar e = 0; e < 5; e++) begin : g_head
+    assign window_head[e] = window_q[PHASE_BITS * e +: PHASE_BITS];
+  end
+
+  // The window shifts by one phase per cycle, and the fine offset delay % 4 picks the
+  // filter phase p(n-d-c) and the update phase p(n-1-d-c) out of its first five entries.
+  always_ff @(posedge clk) begin
+    if (window_load) begin
+      window_q <= window_choice[delay[5:2]];
+      fine_q <= delay[1:0];
+    end else begin
+      window_q <= window_q >> PHASE_BITS;
+    end
+    filter_phase_q <= window_head[3'(fine_q)];
+    update_phase_q <= window_head[3'(fine_q) + 3'd1];
+  end
+
+  eq_phasor u_phasor_filter (
+    .clk     (clk),
+    .phase   (filter_phase_q),
+    .cos_out (filter_cos),
+    .sin_out (filter_sin)
+  );
+
+  eq_phasor u_phasor_update (
+    .clk     (clk),
+    .phase   (update_phase_q),
+    .cos_out (update_cos),
+    .sin_out (update_sin)
+  );
+
+  assign fb_reg_filter = {filter_sin, filter_cos};
+  assign fb_reg_update = {update_sin, update_cos};
+
+endmodule
