@@ -1,0 +1,57 @@
+include = "signoff/vechta_eq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vechta_eq/synth.v"
+def = "build/vechta_eq/final.def"
+gds = "build/vechta_eq/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vechta_eq.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vechta_eq.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register has a writable field above bit 13, so the upper write data bits are not held"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_req"]
+reason = "APB request, a four-phase level into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack", "u_regs.irq_level"]
+reason = "acknowledge and interrupt level, each into a two-flop synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_addr", "u_apb.apb_wdata", "u_apb.apb_write"]
+reason = "held by the APB side while the request is high, and sampled only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_err"]
+reason = "held by the core while the acknowledge is high, and sampled only once the synchronized acknowledge is seen"
