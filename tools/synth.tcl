@@ -42,6 +42,12 @@ foreach parameter $parameters { lappend options -parameter $parameter }
 read_rtl -top $top {*}$options $sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Map against 100 ps more setup uncertainty on clk than the SDC gives: wires and scan
+# flops cost about that much at placement, and the mapper then builds the CORDIC and
+# multiplier carries wide enough (placed slack -68 ps without it, -29 ps with it).
+set margin [setting SYNTH_SETUP_MARGIN 100]
+set_clock_uncertainty -setup [expr {35 + $margin}] [get_clocks clk]
+
 synthesize -effort $effort -stages $out/synth_stages
 
 write_netlist -flat -paths $out/synth.v
