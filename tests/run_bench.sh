@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+binary=$build/obj/Vvechta_eq_tb
+runs=(
+  "+test=workload"
+  "+test=converge_one_path"
+  "+test=converge_two_path"
+  "+test=reset_core"
+  "+test=reset_apb"
+  "+test=single_slot"
+  "+test=repeat_slot"
+  "+test=slot_writes"
+  "+test=overrun"
+  "+test=echo"
+  "+test=apb_errors"
+)
+
+mkdir -p "$build/logs"
+if ! verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 \
+    -f tb/bench.f --top-module vechta_eq_tb -Mdir "$build/obj" > "$build/logs/build.log" 2>&1; then
+  tail -n 30 "$build/logs/build.log"
+  echo "build failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log=$build/logs/$name.log
+  start=$(date +%s.%N)
+  "$binary" $run +period_ns=1.25 > "$log" 2>&1
+  status=$?
+  seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.2f", end - start }')
+  # the simulator's own closing lines start with "- "; a failing run is shown by its reason
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  reason=$(grep -m 1 '^BENCH FAIL' "$log")
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    if [ -n "$reason" ]; then
+      last=$reason
+    elif [ -z "$last" ]; then
+      last="(no output, exit $status)"
+    fi
+  fi
+  printf '%-28s %6s s  %s\n' "$name" "$seconds" "$last"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
