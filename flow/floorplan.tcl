@@ -23,8 +23,8 @@ proc on_grid {value pitch {offset 0.0}} {
 # The width stays a multiple of the 10.8 um SoC grid and the height a multiple of 2.16 um,
 # which keeps rows, M4 tracks and macro pins in step at the core edges. DIE_WIDTH and
 # DIE_HEIGHT give the outline for another FF_LANES.
-set die_width 280.8
-set die_height 216.0
+set die_width 248.4
+set die_height 196.56
 if {[info exists ::env(DIE_WIDTH)]} {
   set die_width $::env(DIE_WIDTH)
   set die_height $::env(DIE_HEIGHT)

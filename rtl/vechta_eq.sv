@@ -1,5 +1,5 @@
 module vechta_eq #(
-  parameter int FF_LANES = 2
+  parameter int FF_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
