@@ -2,12 +2,11 @@
 Design review
 =============
 
-Before any design work the plan was reviewed against the requirements by three reviewers who
-had no part in it and were given only the requirements and the plan. One took ordinary
-operation, one the limits, errors and mode changes, and one the budgets. Each worked concrete
-cases through the plan by reading, and no tool was run. Only faults that could be shown with a
-failing case were reported. The plan was then fixed, and the specification is the fixed plan.
-The table keeps each finding with the test or run that covers it.
+The plan was reviewed against the requirements before any design work, separately for
+ordinary operation, for limits, errors and mode changes, and for the budgets. Concrete cases
+were worked through the plan by reading, and no tool was run. Only faults that could be shown
+with a failing case are listed. The plan was then fixed, and the specification is the fixed
+plan. The table keeps each finding with the bench run, check or run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +35,8 @@ The table keeps each finding with the test or run that covers it.
        enable, ``east_res[33]`` and ``irq``. A core reset alone kept the old configuration.
      - high
      - All clock gates are forced on while the core is in reset.
-     - ``scripts/four_state``, ``+test=reset_core`` (read-back of every reset value after a
-       reset in mid-traffic)
+     - ``+test=reset_core`` (read-back of every reset value after a reset in mid-traffic) and
+       the four-state check (``make four-state``)
    * - R3
      - The restorer writes phase and error about 40 cycles after a frame starts. With
        per-frame gates and one enabled slot the stores were gated from cycle 16, e(n) was
@@ -54,10 +53,10 @@ The table keeps each finding with the test or run that covers it.
        until ``presetn``. An APB reset could not withdraw a request that the core took 3 ns
        after it rose.
      - high
-     - Every request that reaches the core is answered once. During the core reset and the
-       sweep the answer is an error without effect. An access that reached the core completes
-       there whatever reset cuts the APB side, and the APB side waits for the acknowledge to
-       fall before a new request.
+     - Every request that reaches the core is performed and answered once, unless an APB
+       reset withdraws it before the answer, in which case the access completes without an
+       acknowledge. During the core reset and the sweep the answer is an error without effect.
+       The APB side waits for the acknowledge to fall before a new request.
      - ``+test=reset_core``, ``+test=reset_apb`` (each reset cutting an access, and an access
        in the first cycle after each reset)
    * - R5
@@ -86,7 +85,7 @@ The table keeps each finding with the test or run that covers it.
      - high
      - LVT or SLVT tree and gates on M5 to M7 from a pin at the middle of the north edge,
        gates only where the clock stops for long, 300 ps budgeted.
-     - ``scripts/clock_report`` after each clock-tree run
+     - the clock report after the clock tree, not run yet
    * - R8
      - Copy A's E register drives copy B's W register directly. At FF the data arrive about
        48 ps after A's clock, against 10 ps of uncertainty, about 2 ps of hold and about
@@ -96,27 +95,30 @@ The table keeps each finding with the test or run that covers it.
      - medium
      - Port registers within 20 ps of the mean arrival, and minimum port delays of zero
        counted from that arrival, so the block's own hold check covers the seam.
-     - ``scripts/seam_timing`` (two abutted copies at SS and FF after the clock tree and at
-       sign-off)
+     - seam timing of two abutted copies at SS and FF after the clock tree and at sign-off,
+       not run yet
    * - R9
      - Five hold buffers on each of the 2,128 SRAM inputs are about 10,600 cells (780 um²).
        Scan flops, 4,096 word registers and about 2,800 echo flops add about 3,300 um², so the
        cells come to 8,000 to 9,500 um² and the planned die of 270 by 208 um reads about 57%.
      - medium
-     - First die of 280.8 by 216 um. SRAM input hold met by clocking the macros about 50 ps
-       early. Outline fixed from the measured area at RTL freeze, and FF_LANES chosen on the
-       placed cell count.
-     - ``scripts/check_floorplan`` on each placed run, cell counts in runs/ at the first
-       synthesis and placement
+     - First die of 280.8 by 216 um at FF_LANES = 2, and 248.4 by 196.56 um at the built
+       FF_LANES = 1. SRAM input hold met by clocking the macros about 50 ps early. Outline
+       fixed from the measured area at RTL freeze, and FF_LANES chosen on the placed cell
+       count.
+     - run record "FF_LANES chosen from the placed cell count", and the floorplan check
+       (``make check-floorplan``) at placement
    * - R10
      - At FF_LANES = 3 five macros a tier with two channels left one pin edge facing another
        macro's back or the core edge. At FF_LANES = 1 the outline is about 234 by 180 um, so
        two 84 um tiers leave a spine of about 12 um, which the echo search alone overfills.
      - medium
      - The floorplan script places macros by role and count, with a third channel at ten
-       macros and the central units moved into the channels at six.
-     - ``scripts/check_floorplan`` at the chosen FF_LANES, a placement at each other size in
-       runs/ before FF_LANES is fixed
+       macros. The outline at six macros leaves a spine of 24.24 um, and a spine below 20 um
+       is held at low density during global placement, so that the central units spread into
+       the channels.
+     - run record "FF_LANES chosen from the placed cell count" (a placement at each size), and
+       the floorplan check (``make check-floorplan``) at placement
    * - O1
      - Four identical instances need different antenna numbers, and the plan gave no place to
        set one.
@@ -149,11 +151,17 @@ The table keeps each finding with the test or run that covers it.
        because the two trees are not balanced against each other.
      - low
      - A lockup latch wherever a chain changes clock or clock edge.
-     - ``scripts/scan_shift``
+     - the scan-shift check (``make scan-shift``) on the stitched netlist
    * - O6
      - A 16 by 12 multiply with its accumulation may not fit about 900 ps of logic at SS in
        LVT.
      - low
      - Two stages inside the lane's fixed latency where placed timing asks for it, LVT as the
        main threshold and SLVT at most 25% of cells.
-     - placed timing and the Vt share in runs/
+     - placed timing in the run record "Synthesis margin against placement", and the Vt share
+       at sign-off
+
+The bench runs and the four-state check run on the RTL, and the scan-shift check and the
+floorplan check on the placed design. No clock tree, hold repair or routing has been run yet
+at the built size, so the checks that cover R7 and R8, and those of R9 and O6 that need the
+routed design, have not been run.

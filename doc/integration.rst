@@ -49,9 +49,10 @@ chip's registers at the ends of the array see one edge. Inside each instance the
 registers have their clock within 20 ps of their mean arrival, which keeps hold at the seams
 with minimum external delays of zero. Two abutted copies are timed flat at SS and FF.
 
-``pclk`` (100 MHz) is asynchronous to ``clk`` and clocks only the APB slave. Neither clock is
-divided or generated inside the block. In scan shift both clocks run at 100 MHz with
-``scan_en`` high, and ``scan_en`` must be low in operation.
+``pclk`` (100 MHz) is asynchronous to ``clk`` and clocks only the APB slave. Its period must
+stay within the range that the interface specification gives in its section "Core reset".
+Neither clock is divided or generated inside the block. In scan shift both clocks run at 100
+MHz with ``scan_en`` high, and ``scan_en`` must be low in operation.
 
 Reset sequencing
 ================
@@ -71,10 +72,10 @@ APB
 ===
 
 Each instance decodes a 4 KiB window (``paddr`` of 12 bits, word aligned) and needs a separate
-``psel``. Transfers always have wait states and their number varies, so the bridge must not
-time out. PSLVERR marks an access that had no effect, and the interface specification lists
-all cases. ``irq`` is an active-high level in the ``pclk`` domain and is cleared by writing 1
-to IRQ_STATUS.
+``psel``. Every transfer has wait states, and their number varies (interface specification,
+section "APB transfers"), so the bridge must not time out. PSLVERR marks an access that had no
+effect, and the interface specification lists all cases. ``irq`` is an active-high level in the
+``pclk`` domain and is cleared by writing 1 to IRQ_STATUS.
 
 Hand-off
 ========

@@ -1,14 +1,12 @@
-===================
-Vechta-EQ interface
-===================
+=================================
+Vechta-EQ interface specification
+=================================
 
-.. |result_latency| replace:: 58 cycles
-
-This document specifies what is seen at the ports, the registers and the memories of
-``vechta_eq``, in enough detail to verify the block from it. The block equalizes 128 channel
-slots of one antenna. It takes the samples of its antenna from the cascade sample bus and
-inserts one result word per accepted sample of an enabled slot into the cascade result bus.
-Software configures it through an APB slave in a separate clock domain.
+``vechta_eq`` equalizes 128 channel slots of one antenna. It takes the samples of its antenna
+from the cascade sample bus and inserts one result word per accepted sample of an enabled slot
+into the cascade result bus. Software configures it through an APB slave in a separate clock
+domain. The ports, the registers and the memories are specified here in enough detail to
+verify the block.
 
 A value "in cycle t" is the value at a port or register between two rising clock edges, and
 a register loaded at the edge that ends cycle t shows the new value in cycle t + 1.
@@ -179,17 +177,20 @@ sample bus.
 Frames
 ------
 
-A 4-bit frame phase counts from 0 to 15 and wraps, starting when the initialization sweep
-ends. In each cycle with phase 0 in which the input FIFO is not empty, one sample is taken
-from it. If a frame of the same slot started 16, 32 or 48 cycles earlier, the sample is
-dropped, counted in DROP_BUSY, and no frame starts in this period. Otherwise a frame starts for
-the sample. The phase never stalls, so at most one sample is taken every 16 cycles.
+A 4-bit frame phase counts from 0 to 15 and wraps, starting when the initialization sweep ends.
+Times within a frame are given as t, the number of cycles from the cycle in which the frame's
+sample leaves the input FIFO (t = 0, at frame phase 0). In each cycle with phase 0 in which the
+input FIFO is not empty, one sample is taken from it. If a frame of the same slot started 16,
+32 or 48 cycles earlier, the slot is in flight, the sample is dropped and counted in DROP_BUSY,
+and no frame starts in this period. A frame that started 64 or more cycles earlier does not
+block. Otherwise a frame starts for the sample. The phase never stalls, so at most one sample
+is taken every 16 cycles.
 
 A frame first reads the slot's enable. If the slot is disabled, the sample is discarded
 without being counted, no state changes and no result is produced. This frame still counts
-as a frame start of the slot for the in-flight check. An enabled slot's frame updates the
-slot's state as given in the section on arithmetic and produces one result. All state of the
-slot is updated before 64 cycles have passed from the frame start.
+as started for the in-flight check. An enabled slot's frame updates the slot's state as given
+in the section on arithmetic and produces one result. All state of the slot is updated before
+64 cycles have passed from the frame start.
 
 Input limits
 ------------
@@ -199,10 +200,10 @@ The block meets its throughput when both of these hold:
 * Own-antenna samples arrive at most one per 16 cycles on average. Bursts that would put
   more than four samples into the input FIFO are not absorbed, and the excess samples are
   dropped into DROP_INPUT.
-* Two frames of one slot start at least 64 cycles apart. A sample that breaks this at its
-  frame start is dropped into DROP_BUSY. Samples of one slot that reach the bus 64 cycles
-  apart meet the rule when neither waits in the input FIFO. At the full rate of
-  390.625 ksps a slot repeats only every 2048 cycles.
+* Samples of one slot leave the input FIFO at least 64 cycles apart, so that the slot is not
+  in flight. Samples of one slot that reach the bus 64 cycles apart meet this when neither
+  waits in the input FIFO. At the full rate of 390.625 ksps a slot repeats only every 2048
+  cycles.
 
 A dropped sample changes no state of its slot, so the following samples are processed as if
 it had never been sent.
@@ -210,28 +211,66 @@ it had never been sent.
 Result merge
 ------------
 
-A result word enters the 4-entry result FIFO when its frame completes. In each cycle in
-which the word in the M register of the result bus has valid low and the result FIFO is not
-empty, the oldest local result is loaded into the E register instead of that word and leaves
-the FIFO. A valid word from the west always passes, so the instances further west have
-priority. A result that completes while the result FIFO holds four results is dropped and
-counted in DROP_RESULT, even if a result leaves the FIFO in the same cycle. The slot's state
-is updated all the same.
+A result word is pushed into the 4-entry result FIFO in the cycle in which y(n) leaves the
+combine, 35 cycles after its sample left the input FIFO. In each cycle in which the word in
+the M register of the result bus has valid low and the result FIFO is not empty, the oldest
+local result is loaded into the E register instead of that word and leaves the FIFO. A valid
+word from the west always passes, so the instances further west have priority. A result that
+is pushed while the result FIFO holds four results is dropped and counted in DROP_RESULT, even
+if a result leaves the FIFO in the same cycle. The slot's state is updated all the same.
 
 Results leave in the order in which their frames started. The result word carries the slot of
-its sample and the value of CTRL.antenna, and a change of CTRL.antenna while results are in
-flight may give those results either value.
+its sample, and its antenna field is the value of CTRL.antenna in the cycle in which the
+result is pushed into the result FIFO.
 
 Latency and throughput
 ----------------------
 
 The latency from the cycle in which a sample is on ``west_smp`` to the cycle in which its
-result is on ``east_res`` is at most |result_latency| when the input FIFO is empty on arrival
-and the result bus has an invalid word at M when the result is ready. It is up to 15 cycles
-shorter, depending on the frame phase at which the sample reaches the FIFO. Queued samples
-wait 16 cycles for each sample ahead of them, and a result waits one cycle for each valid word
-that passes M. At the full input rate one result leaves every 16 cycles on average, and the
-pass-through takes 3 cycles.
+result is on ``east_res`` is 39 to 54 cycles when the input FIFO is empty on arrival and the M
+register of the result bus holds an invalid word when the result reaches the head of the
+result FIFO. It is 39 cycles when the sample is pushed into the input FIFO in the cycle before
+frame phase 0, as in the table, and a sample that reaches the FIFO in another phase waits up to
+15 cycles more for phase 0.
+
+.. list-table:: Shortest latency
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Sample or result
+     - Cycles, name in the RTL
+   * - 0
+     - sample on ``west_smp``
+     -
+   * - 1
+     - sample in the W register, pushed into the input FIFO
+     - 1
+   * - 2
+     - sample taken from the input FIFO at frame phase 0, frame start
+     - 1
+   * - 13
+     - first tap at the lanes
+     - 11, ``STREAM_START``
+   * - 28
+     - sixteenth tap at the lanes
+     - 15
+   * - 35
+     - lane sums
+     - 7, ``LANE_SUM_LATENCY``
+   * - 37
+     - y(n) at the combine output, result word pushed into the result FIFO
+     - 2, ``COMBINE_LATENCY``
+   * - 38
+     - result at the head of the result FIFO, loaded into the E register
+     - 1
+   * - 39
+     - result on ``east_res``
+     - 1
+
+Queued samples wait 16 cycles for each sample ahead of them, and a result waits one cycle for
+each valid word that passes M. At the full input rate one result leaves every 16 cycles on
+average, and the pass-through takes 3 cycles.
 
 Arithmetic
 ==========
@@ -299,8 +338,9 @@ Each slot holds:
 * the delay d and the enable.
 
 Here n is the index of the slot's next processed sample. The registers STEP (m), REF (R) and
-CTRL are shared by all slots. A frame uses the values of STEP and REF that hold in the cycle
-in which it starts.
+CTRL are shared by all slots. A frame uses the values of STEP and REF in force in the cycle in
+which its sample leaves the input FIFO, and a later write does not change them for that
+frame.
 
 After the initialization sweep each slot holds w[8·FF_LANES] = (2^18, 0), that is 1.0 at
 the centre feedforward tap, and zero in all other taps, in both histories and in the stored
@@ -364,9 +404,9 @@ In real numbers, with x* the complex conjugate, the block computes
    e(n) = y(n) - R\, P\big(\arg y(n)\big)
 
 The feedforward update subtracts and the feedback update adds, because the combine subtracts
-the feedback sum. Both move the output against the error, so that \|y\| settles at R. The
-update of sample n uses the error and the regressors of sample n − 1, and the filter of sample
-n uses the updated taps.
+the feedback sum. Both move the output against the error, so that \|y\| settles near R (the
+section on CORDIC gives the exact level). The update of sample n uses the error and the
+regressors of sample n − 1, and the filter of sample n uses the updated taps.
 
 The rounding and saturation points are the updated taps (rhu\ :sub:`4+m`, sat\ :sub:`20`),
 the output (rhu\ :sub:`14`, sat\ :sub:`12`), the phasor (rhu\ :sub:`3`, sat\ :sub:`12`), the
@@ -404,17 +444,26 @@ the X and Y at the start of each iteration.
 
 X and Y fit 17 bits in P and 19 bits in VECTOR, and Z fits 17 bits. For example P(0)
 = (2047, 0), P(1024) = (0, 2047), VECTOR(1024, 0) = (0, 843), and VECTOR(0, 0) gives phase
-1136 and envelope 0, because Y = 0 counts as positive in each iteration.
+1136 and envelope 0, because Y = 0 counts as positive in each iteration. The phasor of P has
+the amplitude C·K/8 = 2046.92, where K = 1.64676 is the gain of the 12 iterations, and not
+2048. The error is therefore zero at \|y\| = 0.9995·R, where \|y\| settles.
 
 Echo search
 -----------
 
 The echo search correlates the envelope of one slot with itself over lags up to 64 and
 reports the lag with the largest sum. It is started by writing 1 to ECHO_START.go while
-STATUS.busy is 0. At the start it copies ECHO_CFG.slot, ECHO_CFG.first_lag and ECHO_COUNT
-(N), sets busy, clears its accumulators and its delay line and sets its sample count to zero.
-It then takes the envelope of each result of the selected slot, in result order, as the
-restorer produces it (a result later dropped at a full result FIFO is included):
+STATUS.busy is 0, and it starts in the cycle after the core performs the write. At the start
+it copies ECHO_CFG.slot, ECHO_CFG.first_lag and ECHO_COUNT (N), sets busy, clears its
+accumulators and its delay line and sets its sample count to zero. Writes to ECHO_CFG and
+ECHO_COUNT during a search take effect at the next start. A start that is refused because the
+search is busy (see PSLVERR) leaves the running search unchanged.
+
+The search then takes the envelope of each result of the selected slot, in result order, in
+the cycle in which the restorer gives it (t = 49 of the slot's frame, 14 cycles after the
+combine output). An envelope in the
+cycle of the start is not counted. The envelope of a result that is later dropped at a full
+result FIFO is counted.
 
 .. code-block:: text
 
@@ -432,9 +481,13 @@ restorer produces it (a result later dropped at a full result FIFO is included):
 
 A search therefore needs 64 + N results of the slot. The accumulators cannot overflow,
 because the envelope is below 2,400 for any 12-bit output, so \|a(n)\| < 4096 and
-\|acc\| < 4095 · 4096² < 2^36. ECHO_LAG and ECHO_PEAK keep their values until the next search
-completes. There is no abort, so a search of a slot that produces no results stays busy until
-a core reset.
+\|acc\| < 4095 · 4096² < 2^36.
+
+The search completes a fixed 27 cycles after the restorer gives the last counted envelope.
+ECHO_LAG and ECHO_PEAK show the new values from the cycle of completion, and STATUS.busy reads
+0 and IRQ_STATUS.echo 1 from the cycle after it. ECHO_LAG and ECHO_PEAK keep their old values
+until a search completes. There is no abort, so a search of a slot that produces no results
+stays busy until a core reset.
 
 Registers
 =========
@@ -447,10 +500,12 @@ or ``pprot``, and each access is a whole 32-bit word. In the access phase ``eq_a
 address, data and direction and passes the access to the core through a four-phase request
 and acknowledge. The core performs the access once and answers. ``pready`` is then high for
 one ``pclk`` cycle with ``pslverr`` and, for a read, ``prdata``. ``pready`` is low in all
-other cycles. A transfer has at least two wait states, and their number varies with the
-phase of the two clocks and, for SLOT_CFG, with the frame schedule. A transfer never times
-out. ``prdata`` holds the data of the last completed transfer, which is 0 after a write or a
-refused transfer.
+other cycles. At the specified clock ratio of 8:1 a register access completes with ``pready``
+high in the fifth ``pclk`` cycle of its access phase (four wait states). A SLOT_CFG access
+also waits for the per-slot cycles of the frame schedule (see Access schedule), which adds up
+to about one frame period, and the first transfer after an APB reset may wait longer (see
+APB reset). A transfer never times out. ``prdata`` holds the data of the last completed
+transfer, which is 0 after a write or a refused transfer.
 
 An access is refused when the PSLVERR table below lists it. A refused access has no effect
 on any register or memory, and a refused read returns 0. Unused bits read 0 and ignore writes.
@@ -521,7 +576,7 @@ Register map
      - WO
      - [0] go
      - 0x0000_0000
-     - reads 0, a write of 0 has no effect
+     - reads 0, a write of 0 is accepted and has no effect
    * - 0x02C
      - ECHO_LAG
      - RO
@@ -562,8 +617,7 @@ Register map
 RW is read and write, RO read only, WO write only, RW1C read and write 1 to clear, and RO, WC
 read only with a write of any value clearing the register. The drop counters saturate at
 0xFFFF. The reset values of SLOT_CFG are written by the initialization sweep. A SLOT_CFG access
-is carried out by the frame controller in free memory cycles and takes longer than a register
-access.
+is carried out by the frame controller in the per-slot cycles of the frame schedule.
 
 ``irq`` is IRQ_STATUS.echo AND IRQ_ENABLE.echo, registered in the ``clk`` domain and
 synchronized into ``pclk`` by two flops. It follows a change of either register within three
@@ -588,16 +642,13 @@ PSLVERR
    * - write to STATUS, ECHO_LAG or ECHO_PEAK
      - always
    * - write to SLOT_CFG[s]
-     - the delay field is 0 or above 48
+     - the delay field is 0 or above 48, whatever the enable bit
    * - write to ECHO_CFG
      - the first_lag field is 0
    * - write to ECHO_COUNT
      - N is 0
    * - write to ECHO_START with go = 1
      - STATUS.busy is 1 in the cycle in which the core performs the write
-
-An access during the core reset waits (``pready`` low) until the reset ends, and the core then
-answers it with PSLVERR, because the sweep follows.
 
 Memory map
 ==========
@@ -904,6 +955,52 @@ and writes its delay and enable. A frame of an enabled slot reads all four words
 writes the three older words back shifted by one phase, and later reads macro 0 word 0 again
 and writes it with p(n), e(n) and the delay and enable as they are at that time.
 
+Access schedule
+---------------
+
+Each macro is accessed at fixed times of a frame, so that no two accesses meet on one macro in
+one cycle. The table gives these times as t (see Frames) at FF_LANES = 1. An access at
+t ≥ 16 falls into a later frame period, at frame phase t mod 16. Read data are loaded into
+the macro's word register in the cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Word 0 (address 2s)
+     - Word 1 (address 2s + 1)
+   * - coefficient C0
+     - read 8, write 18
+     - read 11, write 21
+   * - coefficient C1
+     - read 14, write 24
+     - read 17, write 27
+   * - coefficient C2
+     - read 20, write 30
+     - read 23, write 31
+   * - history X0
+     - read 7, write 10
+     - read 8, write 11
+   * - phase P0
+     - read 1, late read 54, late write 56
+     - read 2, shifted write 4
+   * - phase P1
+     - read 1, shifted write 4
+     - read 2, shifted write 5
+
+The late write of the state word carries p(n) and e(n) from the restorer, and the delay and
+enable as the late read found them. A disabled slot's frame makes only the reads at t = 1 and
+2 of the two phase macros. At every size each history macro follows the schedule of X0, and
+a coefficient word is read at t = 8 + c and written at t = 16 + c', where c and c' are the
+stream cycles of its first and last tap, because stream cycle c reaches the lanes at t = 11 + c
+and its updated taps return at t = 15 + c.
+
+A per-slot APB access reads the state word of P0 at frame phase 10 and, for a write, writes it
+at frame phase 12. The frame controller acknowledges the access to the register file at frame
+phase 13. The frame accesses of P0 fall on frame phases 1, 2, 4, 6 and 8, so the per-slot
+access never meets them and never splits the late read-modify-write.
+
 Initial contents
 ----------------
 
@@ -958,10 +1055,17 @@ From edge b + 2 the initialization sweep writes one address of each macro per cy
 restores all slots to their initial state and SLOT_CFG to delay 1 and enable 1. The last
 address is written at edge b + 257, and the core is ready from that edge on, with the frame
 phase starting at 0. A sample on ``west_smp`` in the first cycle after the reset ends, or at
-any time before the core is ready, is not captured. An APB access in the first ``pclk`` cycle
-after the reset ends is answered with PSLVERR, and so is any access performed before the core
-is ready. Requests that reach the core in the first 64 cycles after the reset ends wait until
-that time has passed.
+any time before the core is ready, is not captured. The datapath has no reset and runs during
+the sweep, but no result is pushed into the result FIFO and no envelope reaches the echo
+search before the core is ready.
+
+For 64 cycles after the reset ends the register file ignores requests, which wait, and it
+keeps its last answer (read data and error flag) unchanged. An acknowledge that the reset cut
+off may still be passing the ``pclk`` synchronizer, and the APB side then reads a consistent
+answer with it. This limits the ``pclk`` period to between about 3 and 30 ``clk`` periods
+(the specified 100 MHz against 800 MHz gives 8). An APB access in the first ``pclk`` cycle
+after the reset ends is answered with PSLVERR, and so is any access that the core performs
+before it is ready.
 
 An APB access in progress when the core enters reset ends exactly once. If the core had
 answered it and ``eq_apb`` sees that answer, it completes with it. Otherwise the core answers
@@ -976,11 +1080,13 @@ While ``presetn`` is low, ``eq_apb`` is cleared. ``pready``, ``pslverr``, ``irq`
 its echo search and its counters.
 
 A transfer cut by ``presetn`` is performed by the core if ``eq_apb`` had raised its request
-before the reset, and is not performed otherwise. It gets no response either way. After
-``presetn`` rises, ``irq`` follows the core's interrupt level again within three ``pclk``
-cycles. A transfer in the first ``pclk`` cycle after the reset ends is accepted and completes
-normally. It may see extra wait states, because a new request waits until the acknowledge
-of a cut transfer has fallen.
+before the reset and the request reached the core, and is not performed otherwise. It gets no
+response either way. If the request falls before the core has answered it, the core completes
+the access but raises no acknowledge for it (the access is abandoned), so that its answer
+cannot be taken for that of the next transfer. After ``presetn`` rises, ``irq`` follows the
+core's interrupt level again within three ``pclk`` cycles. A transfer in the first ``pclk``
+cycle after the reset ends is accepted and completes normally. It may see extra wait states,
+because a new request waits until the acknowledge of a cut transfer has fallen.
 
 Power-up
 --------
@@ -993,8 +1099,9 @@ buses.
 Meeting requests
 ================
 
-The table gives the outcome wherever two requests meet on one address or resource. APB
-accesses are performed by the core one at a time, so two APB accesses cannot meet.
+The table gives the outcome where two requests meet on one address or resource, unless a
+section above already gives it. APB accesses are performed by the core one at a time, so two
+APB accesses cannot meet.
 
 .. list-table::
    :header-rows: 1
@@ -1008,38 +1115,18 @@ accesses are performed by the core one at a time, so two APB accesses cannot mee
        transfer completes uses the new delay and enable. A frame already in flight may use
        either value, and its late write of the state word keeps the new delay and enable.
    * - Restorer's late write of the state word against a SLOT_CFG write
-     - The frame controller serializes them and never reads a word while a write of it is
-       pending. The new phase and error and the new delay and enable are all kept, and the
-       order is free.
+     - The two read-modify-writes fall on different frame phases (see Access schedule), so
+       neither reads the word while the other's write is pending. The new phase and error and
+       the new delay and enable are all kept.
    * - SLOT_CFG read against a frame of the same slot
      - The read returns the delay and enable before or after a concurrent SLOT_CFG write,
        never a mixture. Frames do not change delay or enable.
    * - SLOT_CFG write of enable 0 while the slot is in flight
      - A frame in flight may still complete and produce its result. Frames that start after
        the transfer completes produce nothing.
-   * - A slot repeated in flight
-     - The sample is dropped at its frame start and DROP_BUSY counts it. No frame starts in
-       that period and the slot's state is unchanged.
-   * - Push into a full input FIFO
-     - The new sample is dropped and DROP_INPUT counts it, even if a sample leaves the FIFO in
-       the same cycle. The samples in the FIFO keep their order.
-   * - Result into a full result FIFO
-     - The new result is dropped and DROP_RESULT counts it, even if a result leaves in the same
-       cycle. The slot's state and the echo search are updated.
-   * - Local result against a valid word on the result bus
-     - The valid word passes and the local result waits in the FIFO.
-   * - ECHO_START.go while busy
-     - Refused with PSLVERR and no effect, also in the cycle of completion while STATUS.busy
-       still reads 1. The running search continues.
-   * - ECHO_CFG or ECHO_COUNT write while the echo search reads its configuration
-     - The search copies its configuration when it starts. A write that completes before the
-       ECHO_START transfer is used by that search, and a later write by the next one.
-   * - STEP or REF write while frames are in flight
-     - A frame uses the values of the cycle in which it starts. Frames that start after the
-       transfer completes use the new value. Frames in flight may use either.
    * - CTRL write during traffic
      - Capture uses CTRL.enable and CTRL.antenna from the cycle after the write is performed.
-       Samples already captured are processed. Results in flight may carry either antenna.
+       Samples already captured are processed.
    * - Write to a drop counter in the cycle of a drop
      - The counter is cleared and the drop is counted, so it reads 1.
    * - IRQ_STATUS write of 1 in the cycle in which a search completes

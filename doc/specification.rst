@@ -19,7 +19,7 @@ error is the output minus the reference envelope times the output's unit phasor.
 feedback regressor is the restored phasor of an earlier output, so the feedback filter works
 on phase only. The update is applied one sample late, so that the read, update, filter and
 write-back of a tap fit one pass through the memories. The exact arithmetic, the ports, the
-registers and the memory map are given in the interface specification.
+registers and the memory map are given in the Vechta-EQ interface specification.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -36,15 +36,15 @@ registers and the memory map are given in the interface specification.
    * - Frame (one sample of one slot)
      - 16 cycles
    * - Sizing parameter ``FF_LANES``
-     - 2 planned, 1 to 3 accepted
+     - 1 as built, 1 to 3 accepted
    * - Taps per slot
-     - 16·FF_LANES feedforward and 16 feedback (48 at the planned size)
+     - 16·FF_LANES feedforward and 16 feedback (32 as built)
    * - Feedback delay
      - 1 to 48 samples, per slot
    * - SRAM macros (``fakeram7_256x256``)
-     - 6, 8 or 10 at FF_LANES = 1, 2, 3
+     - 6 as built (8 or 10 at FF_LANES = 2 or 3)
    * - Placed cells
-     - about 50,000 (estimate)
+     - 51,337 before the clock tree and hold repair
    * - Technology corners
      - SS 0.63 V 100 C (setup and hold), TT 0.7 V 25 C, FF 0.77 V 0 C (hold)
 
@@ -61,14 +61,20 @@ A lane processes one complex tap per cycle and so covers 16 taps in a frame. The
 slot (32, 48 or 64). The throughput is the same at all three sizes, and only the lane count and
 the memory count change.
 
+FF_LANES = 2 was planned. The RTL was synthesized and placed at all three sizes, and the block
+is built with FF_LANES = 1, because its placed cell count comes nearest 50,000 (51,202 cells,
+against 62,104 at FF_LANES = 2 and 72,742 at FF_LANES = 3), as recorded in the run record
+"FF_LANES chosen from the placed cell count". The block therefore has six macros (three
+coefficient, one history and two phase macros) and 16 feedforward and 16 feedback taps per
+slot.
+
 Data flow
 =========
 
 A sample whose antenna field matches the instance's antenna is captured from the W register
 of the sample bus into the input FIFO. At the start of each frame period (frame phase 0) the
-frame controller takes one sample from the FIFO and starts a frame for its slot, unless a
-frame of the same slot started in one of the three previous frame periods. The cadence never
-stalls.
+frame controller takes one sample from the FIFO and starts a frame for its slot, unless the
+slot is still in flight. The cadence never stalls.
 
 The frame first reads the slot's state word (delay, enable, stored error). Its phase history
 words are read at the same time, and two phasor generators turn the 17 phases that the
@@ -78,17 +84,49 @@ phasors. Each lane first updates its tap with the stored error e(n−1) and the 
 the previous sample, then multiplies the updated tap by the regressor of the current sample
 and accumulates the product. The updated taps return four cycles after they enter and are
 written back word by word. The lane sums are combined, rounded and saturated to the output
-y(n), which goes to the restorer. The restorer finds the phase and envelope of y(n) by CORDIC
-vectoring, turns the phase back into a unit phasor and forms the error e(n). The phase enters
-the slot's phase history, the error is stored in the state word, and the result word enters
-the result FIFO. The cascade inserts it into the result bus in the next cycle whose word
-arrives invalid.
+y(n), which enters the result FIFO as the result word and goes on to the restorer. The cascade
+inserts the result word into the result bus in the next cycle whose word arrives invalid. The
+restorer finds the phase and envelope of y(n) by CORDIC vectoring, turns the phase back into a
+unit phasor and forms the error e(n). The phase enters the slot's phase history, the error is
+stored in the state word, and the envelope goes to the echo search.
+
+In the frame schedule, t counts cycles from the cycle in which the sample leaves the input
+FIFO (t = 0, frame phase 0).
+
+.. list-table:: Frame schedule
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - t
+     - Event
+     - Source of the time
+   * - 0
+     - sample taken from the input FIFO, frame record of the slot started
+     -
+   * - 1, 2
+     - state word and phase history read
+     -
+   * - 11 to 26
+     - taps and regressors at the lanes, one tap per lane per cycle
+     - ``STREAM_START`` = 11
+   * - 15 to 30
+     - updated taps back at the coefficient word registers
+     - 11 + ``LANE_UPDATE_LATENCY``
+   * - 33
+     - lane sums
+     - ``SUM_TIME`` = 11 + 15 + 7
+   * - 35
+     - y(n) at the combine output, result word pushed into the result FIFO
+     - ``RESTORER_IN`` = 33 + 2
+   * - 49
+     - phase, envelope and error at the restorer output
+     - 35 + ``RESTORER_LATENCY``
 
 A frame's work ends long after its 16 cycles, because the state word with the new phase and
-error is written about 56 cycles after the frame starts. The units therefore work on
-"pipeline busy" and not on "frame active". All state of a slot is written back within 64
-cycles (four frame periods) of its frame start, which sets the least spacing of one slot's
-samples.
+error is written back after the restorer output. The units therefore work on "pipeline busy"
+and not on "frame active". All state of a slot is written back within 64 cycles (four frame
+periods) of its frame start, which sets the least spacing of one slot's samples. The memory
+accesses of a frame are listed in the interface specification (section "Access schedule").
 
 .. list-table:: Units
    :header-rows: 1
@@ -160,7 +198,7 @@ are held in the package ``eq_pkg``.
    * - combine
      - 2
      - ``COMBINE_LATENCY``
-   * - restorer (vectoring 6, phasor 5, error 3)
+   * - restorer, y(n) in to phase, envelope and error out
      - 14
      - ``RESTORER_LATENCY``
    * - phasor generator
@@ -194,7 +232,7 @@ read-modify-write, and the frame controller is the only user of the macros.
    :widths: 22 18 18 18 24
 
    * - Role
-     - FF_LANES = 1
+     - FF_LANES = 1 (built)
      - FF_LANES = 2
      - FF_LANES = 3
      - Bits per slot
@@ -224,10 +262,10 @@ read-modify-write, and the frame controller is the only user of the macros.
      - 27,930
      - 33.25 × 84 = 2,793 each
    * - word-register flops
-     - 3,072
-     - 4,096
-     - 5,120
-     - 512 per macro
+     - 2,465
+     - 3,489
+     - 4,513
+     - taps, 384 per history macro, 801 for the phase macros
 
 The coefficient sizes follow from the tap count. A slot holds 1280, 1920 or 2560 bits of
 taps. Up to FF_LANES = 2, six taps of 40 bits fill 240 bits of a word, so 32 taps need 6 words
@@ -235,7 +273,9 @@ and 48 taps need 8 words. At FF_LANES = 3 the 2560 bits fill 10 words exactly, s
 packed without gaps and some straddle two words. With two words per slot in each macro this
 gives 3, 4 and 5 coefficient macros. A history macro holds 16 samples of 24 bits (384 of its
 512 bits per slot). The two phase macros hold 64 phases of 12 bits (768 bits) and the 31-bit
-state (delay 6, enable 1, error 24).
+state (delay 6, enable 1, error 24). A word register holds only the bits in use, so the
+coefficient registers hold the tap bits and the phase registers 225 bits of the state word
+and 3 × 192 bits of older phases.
 
 The taps are stored in stream order, so a word holds the taps that all lanes need in a
 window of at most three consecutive stream cycles. Each word is read just before its window
@@ -282,20 +322,21 @@ clock edge.
      - Enabled while
      - Clocks
    * - ``u_cg_datapath``
-     - a frame is in the pipeline (64 cycles from its start), a per-slot access is pending,
-       the input FIFO holds a sample, the sweep runs, or the core is in reset
-     - the frame schedule, the stores and their macros, the lanes, the combine, the restorer
+     - the pipeline is busy (a frame within 64 cycles of its start, or a per-slot APB access
+       requested or under way), the input FIFO holds a sample, the sweep runs, or the core is
+       in reset
+     - the stores and their macros, the lanes, the combine, the restorer
    * - ``u_cg_echo``
      - the echo search is busy or being started, or the core is in reset
      - ``eq_echo``
    * - ``u_cg_regs``
-     - a configuration register is written, or the core is in reset
-     - the APB-written configuration registers of ``eq_regs``
+     - CTRL, STEP, REF, IRQ_ENABLE, ECHO_CFG or ECHO_COUNT is written, or the core is in reset
+     - those six registers (45 flops)
 
-The cascade registers and the capture, the input and result FIFOs, the reset registers, the
-synchronizers and the register file's handshake, counters and interrupt status run on the
-free-running clock. The FIFOs must, because a sample arrives and a result leaves while the
-pipeline may be idle.
+The cascade registers and the capture, the input and result FIFOs, the frame controller, the
+reset registers and the synchronizers run on the free-running clock, and so do the register
+file's handshake, held answer, IRQ_STATUS, drop counters and echo start. The FIFOs must,
+because a sample arrives and a result leaves while the pipeline may be idle.
 
 Crossings
 ---------
@@ -310,8 +351,8 @@ qualified by one:
 * the interrupt level (``clk`` to ``pclk``).
 
 Each crossing path is bounded by a maximum delay of 1.25 ns without clock latency and has no
-hold check. The core's ready status does not cross, because an access during the sweep is answered
-by the core itself with an error.
+hold check. The core's ready status does not cross, because an access during the sweep is
+answered by the core itself with an error.
 
 Floorplan
 =========
@@ -319,63 +360,63 @@ Floorplan
 Outline
 -------
 
-The first outline is derived from the macro area and an estimate of the cell area:
+The outline for six macros is 23 × 10.8 = 248.4 um wide and 91 × 2.16 = 196.56 um high, a
+first estimate. The die width must be a multiple of the SoC grid pitch of 10.8 um and its
+height a multiple of 2.16 um (eight rows of 0.27 um), and the core is inset 2.16 um from each
+die edge. The area is derived as follows:
 
-* the macros take 8 × 33.25 um × 84 um = 22,344 um²,
-* the cells after scan, repair and hold buffering take about 8,300 um² (8,000 to 9,500 um²),
-* the core at 53% utilization needs (22,344 + 8,300) / 0.53 = 57,819 um²,
-* at aspect 1.3 this core is √(57,819 / 1.3) = 210.9 um high and 274.2 um wide.
+* the core is 244.08 × 192.24 um = 46,922 um², at aspect 1.27,
+* the macros take 6 × 33.25 um × 84 um = 16,758 um²,
+* placement reached 53.7% utilization (run record "Synthesis margin against placement"), so
+  the cells and tap cells take 0.537 × 46,922 − 16,758 ≈ 8,440 um²,
+* the 1,000 to 2,000 hold buffers still expected at the SRAM inputs (run record "FF_LANES
+  chosen from the placed cell count") add about 75 to 150 um² at about 0.075 um² each, which
+  gives about 54%.
 
-The die width must be a multiple of the SoC grid pitch of 10.8 um and its height a multiple
-of 2.16 um (eight rows of 0.27 um), and the core is inset 2.16 um from each die edge. The
-smallest width that gives a large enough core is 26 × 10.8 = 280.8 um. The height
-280.8 / 1.3 = 216.0 um is 100 × 2.16 um. The core is then 276.48 × 211.68 um
-= 58,525 um², and the utilization is 30,644 / 58,525 = 52.4%. At the high end of the cell
-estimate it would be 54.4%, so the outline is fixed again from the measured area at RTL freeze.
-Utilization counts cells, tap cells and macros over the core area.
+Utilization counts cells, tap cells and macros over the core area. The outline is fixed from
+the measured area at RTL freeze, which has not been reached.
 
 Tiers, channels and spine
 -------------------------
 
 The macros stand in two tiers, flush with the north and south core edges, and no macro is
-rotated by 90 degrees. Their pin edges face each other across vertical channels. In
-orientation R0 a macro's pins are on its west edge, and MY puts them on the east edge. The
-north tier holds the coefficient macros, and the south tier holds the history macros and
-then the phase macros. Back edges abut.
+rotated by 90 degrees. In orientation R0 a macro's pins are on its west edge, and MY puts them
+on the east edge. The north tier holds the coefficient macros, and the south tier holds the
+history macros and then the phase macros. At FF_LANES = 1 the north tier holds C0, C1 and C2,
+and the south tier holds X0 (history) and P0 and P1 (phase).
 
 .. code-block:: text
 
     north edge: APB and pclk over channel A, clk and rst_n at the middle, scan over channel B
-   +--------+-------------+-------+-------+-------------+--------+
-   | C0 MY  |  channel A  | C1 R0 | C2 MY |  channel B  | C3 R0  |  north tier, 84 um
-   +--------+             +-------+-------+             +--------+
-   W   W regs, capture,  input FIFO, echo | spine: frame ctrl,     E
-   W   pins                               | combine, restorer,     E  spine, 43.68 um
-   W                                      | M regs, merge, E regs  E  pins
-   +--------+             +-------+-------+             +--------+
-   | X0 MY  |  channel A  | X1 R0 | P0 MY |  channel B  | P1 R0  |  south tier, 84 um
-   +--------+-------------+-------+-------+-------------+--------+
-   C coefficient macro k = 0..3, X history macro, P phase macro
+   +--------+---------------------+--------+------------+--------+
+   | C0 MY  |      channel A      | C1 R0  | channel B  | C2 R0  |  north tier, 84 um
+   +--------+                     +--------+            +--------+
+   W   W regs                   M regs, merge                E regs   E  spine, 24.24 um
+   +--------+                     +--------+            +--------+
+   | X0 MY  |      channel A      | P0 R0  | channel B  | P1 R0  |  south tier, 84 um
+   +--------+---------------------+--------+------------+--------+
+   C coefficient macro, X history macro, P phase macro
 
-At FF_LANES = 2 the four columns take 4 × 33.25 = 133 um of the 276.48 um core width, and the
-two channels are (276.48 − 133) / 2 = 71.74 um wide. The spine between the tiers is
-211.68 − 2 × 84 = 43.68 um high. Channel A holds the feedforward lanes between the first
-coefficient macros and the history macros. Channel B holds the feedback lane and the phasor
-generators between the last coefficient macros and the phase macros. Each coefficient word
-holds taps of all lanes, so the taps that a channel does not own cross the spine through one
-register.
+The three columns take 3 × 33.25 = 99.75 um of the 244.08 um core width. The first two columns
+pair their pin edges across channel A, and the third column is a single macro whose pin edge
+faces channel B of its own. The free width of 144.33 um is shared in proportion to the pin
+edges that each channel serves, so channel A is 96.22 um wide and channel B 48.11 um. The
+back edges of C1 and P0 face channel B, and those of C0, X0, C2 and P1 lie on the core edges.
+The spine between the tiers is 192.24 − 2 × 84 = 24.24 um high.
 
-The spine carries both cascade buses in a straight line, with the W registers at the west
-pins, the M registers and the merge in the middle and the E registers at the east pins. The
-capture, input FIFO and echo search sit in its west half, and the frame controller, combine
-and restorer in its east half.
+The spine carries both cascade buses in a straight line. The W registers stand at the west
+pins, the M registers and the merge in the middle of the die and the E registers at the east
+pins, and these registers are held there while the rest is placed. The other units are placed
+by timing-driven global placement without regions.
 
 The floorplan script finds macros by their instance paths and places them by role and count,
-so one script serves all sizes. An odd count per tier leaves the last macro facing a channel
-of its own at the east end, so at ten macros each tier holds five macros and there are three
-channels, and the lanes are placed next to the macros they read. At six macros the outline is re-derived in the same way and
-its spine has room only for a few rows, so the spine is kept for the pass-through registers
-and the merge and the other central units spread into the channels.
+so one script serves all sizes. Macros pair up pin edge to pin edge across a channel, and
+the back edges of neighbouring pairs abut. At FF_LANES = 2 the four columns form two pairs with
+two channels of equal width. An odd count per tier leaves the last macro facing a channel of
+its own at the east end, so at ten macros each tier holds five macros and there are three
+channels. A spine lower than 20 um is held at 30% density during global placement, so that the
+central units spread into the channels. The outline of FF_LANES = 1 gives a higher spine, and
+this hold does not apply.
 
 Each macro has a keep-out of 2.16 um for placement and for the power grid. The channels keep
 room for the hold buffering that the macro pins (M4, all on one edge) may still need.
@@ -406,8 +447,8 @@ Pins
      - north
      - over the last channel, M5
 
-No pin is placed on the south edge. Signals are routed on M1 to M7, and M8 and M9 carry only
-the supplies.
+No pin is placed on the south edge. Signals are routed on M2 to M7 (M1 holds the cells' own
+pins), and M8 and M9 carry only the supplies.
 
 Power grid
 ==========
@@ -438,13 +479,13 @@ Power grid
 M7, M8 and M9 keep the SoC pitch of 10.8 um counted from the die origin, with VDD centred
 2.7 um and VSS 8.1 um into each pitch. Because the die width is a multiple of 10.8 um, the
 straps line up in all abutted instances and the M8 straps of neighbours join. There are
-26 VDD and 26 VSS straps on M9 and 20 of each on M8.
+23 VDD and 23 VSS straps on M9 and 18 of each on M8.
 
 Static IR drop is at most 2% per rail within the block (14 mV at 0.7 V), measured from the M9
 straps. The drop of the SoC grid is the SoC's budget. The load is taken as 3 mW per SRAM
-(24 mW for eight) and about 30 mW for the standard cells, which is an estimate until the
-power analysis of the workload's activity replaces it. At 0.7 V this is (24 + 30) / 0.7
-= 77 mA, about 3 mA per M9 VDD strap, and 4.3 mA for each SRAM, which reaches the macro's M4
+(18 mW for six) and about 30 mW for the standard cells, which is an estimate until the
+power analysis of the workload's activity replaces it. At 0.7 V this is (18 + 30) / 0.7
+= 69 mA, about 3 mA per M9 VDD strap, and 4.3 mA for each SRAM, which reaches the macro's M4
 supply pins through the M5 straps over it.
 
 Timing budgets
@@ -469,7 +510,7 @@ instances and the chip's registers see that edge at the same time.
      - 1250 − 810 (output delay) − 35
      - 405 ps including clock-to-output
    * - W to M, M to E
-     - one cycle each for about 140 um of wire and the merge
+     - one cycle each for about 125 um of wire and the merge
      - about 1,100 ps
    * - SRAM clock to word register
      - 218 ps access + 10% for the typical-only view (240 ps), about 35 ps of wire and setup,
@@ -503,18 +544,18 @@ Clock tree
 ----------
 
 The insertion delay of ``clk`` is at most 350 ps and its skew at most 80 ps, so that the chip
-can balance the array, and 300 ps of insertion are budgeted. The kit's flow reaches about
-300 ps with an LVT BUFx12 tree at 52,000 cells. An RVT tree is 1.26 times slower at SS (55.1 against 43.7 ps per
-BUFx12 stage), about 370 ps, and a gate stage adds 36 to 54 ps, which would give 410 to 430
-ps. The tree is therefore built from LVT or SLVT buffers and gates on M5 to M7, from the pin
-at the middle of the north edge, with gates only where the clock stops for long.
+can balance the array, and 300 ps of insertion are budgeted. The kit's flow reaches about 300
+ps with an LVT BUFx12 tree at 52,000 cells. An RVT tree is 1.26 times slower at SS (55.1
+against 43.7 ps per BUFx12 stage), about 370 ps, and a gate stage adds 36 to 54 ps, which would
+give 410 to 430 ps. The tree is therefore built from LVT or SLVT buffers and gates on M5 to M7,
+from the pin at the middle of the north edge, with gates only where the clock stops for long.
 
 The port registers (W, E, the reset registers and the APB registers in the ``pclk`` domain)
 have their clock within 20 ps of the mean arrival at the port registers. The SRAM clock pins
 hang on the tree about 50 ps early, so that the macros' 50 ps input hold is met by the
 clock-to-output of the launching flop (hold slack about clock-to-output − 10 ps) and not by
-hold buffers on the 2,128 SRAM inputs. Skew is measured over flip-flops, and the SRAM offset
-is reported beside it.
+hold buffers on the 1,596 SRAM inputs (266 on each of the six macros). Skew is measured over
+flip-flops, and the SRAM offset is reported beside it.
 
 Seam hold
 ---------
@@ -538,8 +579,9 @@ Scan
 ====
 
 All flops are scan flops, and the flow stitches 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also holds the clock gates open. In functional mode ``scan_en`` is
-held low. The capture cycle is not a timed mode.
+``scan_out[i]``. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also holds
+the clock gates open. In functional mode ``scan_en`` is held low. The capture cycle is not a
+timed mode.
 
 * The chains are built by location after a first global placement, in four columns of equal
   flop count each cut into four bins of equal count, and their lengths differ by at most one
@@ -552,9 +594,10 @@ held low. The capture cycle is not a timed mode.
 * ``scan_en`` reaches the scan flops and the three clock gates through a buffer tree that
   meets the slew, capacitance and fanout limits.
 
-An estimate gives about 11,000 flops at FF_LANES = 2 (4,096 word registers, about 3,300 in
-the echo search, 204 in the cascade and the rest in the pipelines and control), so chains of about 690 flops and
-6.9 us per shift at 100 MHz. The measured counts are recorded in runs/.
+The size run counted 10,806 flops at FF_LANES = 1 (run record "FF_LANES chosen from the
+placed cell count"), of which 3,764 are in the echo search, 2,465 in the word registers and 204
+in the cascade. The chains are therefore about 676 flops long, and a shift takes about 6.8 us
+at 100 MHz.
 
 Verification
 ============
@@ -564,7 +607,8 @@ self-checking testbench, written from this specification independently of the RT
 the result words, the drop counters and the register reads with the model. The model works per
 transaction, and the testbench decides from the cycle timing which samples were accepted. A
 run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the reason. The
-whole set runs in under 40 seconds, and sign-off runs it on the RTL and on the netlists.
+testbench is built for FF_LANES = 1, the whole set runs in under 40 seconds, and sign-off runs
+it on the RTL and on the netlists.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -575,7 +619,7 @@ whole set runs in under 40 seconds, and sign-off runs it on the RTL and on the n
    * - ``+test=workload``
      - all 128 slots at the full rate with all four antennas on the bus, results against the
        model, activity for power. Prints ``FIGURE cycles_per_result`` (at most 16) and
-       ``FIGURE passthrough_cycles`` (at most 3).
+       ``FIGURE passthrough_cycles`` (exactly 3).
    * - ``+test=converge_one_path``
      - one path with \|x\| unlike R. The output envelope must settle at R.
    * - ``+test=converge_two_path``
@@ -600,28 +644,46 @@ whole set runs in under 40 seconds, and sign-off runs it on the RTL and on the n
    * - ``+test=apb_errors``
      - every PSLVERR case, unused bits, clear-on-write and write-one-to-clear fields
 
-.. list-table:: Project scripts
-   :header-rows: 1
-   :widths: 30 70
+Each project check prints PASS or FAIL lines and fails on a missing input. The targets
+``make four-state-case`` and ``make scan-shift-case`` run the four-state and scan-shift checks
+on bad inputs from the test cases and pass only when the checks fail there.
 
-   * - Script
-     - Check
-   * - ``scripts/check_floorplan``
-     - utilization, outline grid and aspect, keep-outs, pin sides and layers, east pins
-       against their west partners, macro orientation, chain count, routing layers (in CI on
-       the placed design)
-   * - ``scripts/clock_report``
-     - insertion delay, skew over flip-flops, SRAM offset, port-register window
-   * - ``scripts/seam_timing``
+.. list-table:: Project checks
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Check
+     - Content
+     - Command
+   * - floorplan check
+     - utilization (at most 58% at placement), outline grid and aspect, keep-outs, pin sides
+       and layers, east pins against their west partners, macro orientation, chain count,
+       routing layers, in CI on the placed design
+     - ``make check-floorplan``
+   * - placement check
+     - constraints that name nothing or leave an endpoint open, macros inside the core and
+       apart, supply pins and power grid connected, in CI
+     - ``make check-place``
+   * - four-state
+     - simulation from an unknown start, with the clock gates modelled both open and shut on
+       an unknown enable, in which no control output is unknown after reset, every register
+       reads its reset value and samples give known results
+     - ``make four-state``
+   * - scan shift
+     - a pattern shifted through every chain of the stitched netlist, with either clock 1 ns
+       ahead of the other
+     - ``make scan-shift``
+   * - clock report
+     - insertion delay, skew over flip-flops, SRAM offset, port-register window, printed by
+       the clock-tree stage and the stages after it
+     - ``make cts``
+   * - seam timing
      - flat setup and hold of two abutted copies at SS and FF
-   * - ``scripts/four_state``
-     - four-state simulation from an unknown start, in which no control output is unknown
-       after reset
-   * - ``scripts/scan_shift``
-     - a pattern shifted through every chain of the stitched netlist
+     - not yet run
 
 The SLVT share and the comparison of the Liberty views at SS, TT and FF with the routed macro
 (port setup, hold and clock-to-output within 10 ps) are further checks run by
-``make signoff``. The RTL builds at all three sizes, and the floorplan is placed at each size
-before ``FF_LANES`` is fixed on the placed cell count. Figures that rest on the SRAM's
-typical-only view are estimates.
+``make signoff``. The RTL was synthesized and placed at all three sizes before ``FF_LANES``
+was fixed on the placed cell count. No clock tree, hold repair or routing has been run at
+the built size yet, so the clock report, the seam timing and the routed checks have not run.
+Figures that rest on the SRAM's typical-only view are estimates.

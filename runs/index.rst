@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner (SS, 0.63 V,
+100 C) unless the stage says otherwise; placement runs use ideal clocks and estimated wires.
+Hold is not analyzed before the clock tree. Area is the core area and its utilization
+(cells, taps and macros over the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - FF_LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow (gcell edges)
+     - DRC
+     - Area
+   * - Trial netlist, first placement (`FF_LANES chosen from the placed cell count`)
+     - a752903
+     - 2
+     - detailed placement
+     - -79.9
+     - -2.45
+     - not run
+     - 8
+     - not run
+     - 58,525 um², 55.4%
+   * - Size run (same record)
+     - a752903
+     - 1
+     - detailed placement
+     - -67.8
+     - -2.87
+     - not run
+     - 2
+     - not run
+     - 46,922 um², 53.7%
+   * - Size run (same record)
+     - a752903
+     - 3
+     - detailed placement
+     - -112.5
+     - -3.93
+     - not run
+     - 1
+     - not run
+     - 73,390 um², 54.1%
+   * - Synthesis margin (`Synthesis margin against placement`)
+     - 5c359ef
+     - 1
+     - detailed placement
+     - -29.4
+     - -0.07
+     - not run
+     - 1
+     - not run
+     - 46,922 um², 53.7%
