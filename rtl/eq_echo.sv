@@ -40,6 +40,8 @@ module eq_echo (
   logic [3:0] select_step_q;
   logic multiply_valid_q;
   logic [3:0] multiply_step_q;
+  logic product_valid_q;
+  logic [3:0] product_step_q;
   logic accumulate_valid_q;
   logic [3:0] accumulate_step_q;
   logic first_pass;
@@ -70,6 +72,7 @@ module eq_echo (
       diff_ready_q <= 1'b0;
       select_active_q <= 1'b0;
       multiply_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
       accumulate_valid_q <= 1'b0;
       search_valid_q <= 1'b0;
       pair_valid_q <= 1'b0;
@@ -87,6 +90,7 @@ module eq_echo (
       diff_ready_q <= 1'b0;
       select_active_q <= 1'b0;
       multiply_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
       accumulate_valid_q <= 1'b0;
       search_valid_q <= 1'b0;
       pair_valid_q <= 1'b0;
@@ -111,7 +115,8 @@ module eq_echo (
         select_active_q <= 1'b0;
       end
       multiply_valid_q <= select_active_q;
-      accumulate_valid_q <= multiply_valid_q;
+      product_valid_q <= multiply_valid_q;
+      accumulate_valid_q <= product_valid_q;
 
       if (accumulate_valid_q && accumulate_step_q == 4'd15) begin
         sample_active_q <= 1'b0;
@@ -164,7 +169,8 @@ module eq_echo (
       select_step_q <= select_step_q + 4'd1;
     end
     multiply_step_q <= select_step_q;
-    accumulate_step_q <= multiply_step_q;
+    product_step_q <= multiply_step_q;
+    accumulate_step_q <= product_step_q;
   end
 
   // running mean and mean-free envelope
@@ -198,10 +204,14 @@ module eq_echo (
   end
 
   // multiply-accumulate, bank j holds lags j+1, j+5, .. and turns once per pass
+  // The product takes two cycles: the low seven bits of the tap (unsigned) and the
+  // high six (signed) each give a short product, and the next stage adds them.
   logic signed [ACC_WIDTH-1:0] tail_value [MACS];
 
   for (genvar j = 0; j < MACS; j++) begin : g_mac
     logic signed [12:0] tap_q;
+    logic signed [19:0] low_product_q;
+    logic signed [18:0] high_product_q;
     logic signed [25:0] product_q;
     logic [STEPS-1:0][ACC_WIDTH-1:0] bank_q;
     logic signed [ACC_WIDTH-1:0] head;
@@ -211,7 +221,11 @@ module eq_echo (
         tap_q <= delay_q[{select_step_q, 2'(j)}];
       end
       if (multiply_valid_q) begin
-        product_q <= 26'(diff_q) * 26'(tap_q);
+        low_product_q <= 20'(diff_q) * $signed({13'd0, tap_q[6:0]});
+        high_product_q <= 19'(diff_q) * 19'($signed(tap_q[12:7]));
+      end
+      if (product_valid_q) begin
+        product_q <= (26'(high_product_q) <<< 7) + 26'(low_product_q);
       end
     end
 
