@@ -205,9 +205,12 @@ are held in the package ``eq_pkg``.
      - 5
      - ``PHASOR_LATENCY``
 
-A register stage holds at most one 16 by 12 (or 12 by 12) multiply, one wide add or three
-CORDIC iterations. A multiply that misses placed timing may take two stages inside the lane's
-fixed latency.
+A register stage holds at most one 16 by 12 (or 12 by 12) multiply, one wide add or two
+CORDIC iterations. The phasor generator takes its first four iterations from a table of 64
+constant results, indexed by the quadrant and the four directions, and runs the remaining
+eight two per stage with its directions taken from registered angle signs. The restorer
+spends seven cycles on vectoring, five on its phasor and two on the error. The echo
+search's 13 by 13 product takes two stages, which its 16 cycles per sample allow.
 
 Formats
 =======
