@@ -45,7 +45,8 @@
       "+test=slot_writes",
       "+test=overrun",
       "+test=echo",
-      "+test=apb_errors"
+      "+test=apb_errors",
+      "+test=echo_corners"
     ]
   },
   "spec": "doc/interface.rst",

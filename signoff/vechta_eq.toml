@@ -55,3 +55,8 @@ reason = "held by the APB side while the request is high, and sampled only once 
 scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_err"]
 reason = "held by the core while the acknowledge is high, and sampled only once the synchronized acknowledge is seen"
+
+[[coverage.exclude]]
+module = "eq_restorer"
+text = ["if (envelope_rounded > 4095) begin"]
+reason = "for any 12-bit output the vectoring X ends at most at 1.6468 x 8 x 2048 x sqrt(2) = 38156, so the rounded envelope is at most 2385 and the clamp at 4095 is never taken"

@@ -16,6 +16,7 @@ runs=(
   "+test=overrun"
   "+test=echo"
   "+test=apb_errors"
+  "+test=echo_corners"
 )
 
 mkdir -p "$build/logs"
