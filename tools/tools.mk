@@ -14,9 +14,20 @@ REFERENCE = $(SYNTH) ref --top vechta_eq --remove-port scan_out
 
 # place and route
 PNR = laypnr -exit -no_splash -threads $(THREADS)
+# reset and scan checks, which run beside the flow
+CHECK_THREADS ?= 4
+CHECK_PNR = laypnr -exit -no_splash -threads $(CHECK_THREADS)
+
+# layout streaming by KLayout's Python module, and pictures by OpenROAD
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_VIEWER = openroad -exit -no_splash
 
 # simulation
 SIM = poppy
+# $(call SIM_RUN,file list,top,more arguments): four states, exits 1 on an error
+SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) $(3)
+# netlists: cell models without a timescale, no delays
+SIM_GATE_OPTIONS = --timescale 1ns/1ps -nospecify
 
 # equivalence
 EQUIV = eqcheck
@@ -25,3 +36,6 @@ EQUIV_WALL = 1500
 
 # a new build of any tool reruns every stage
 TOOL_VERSIONS := $(shell $(SYNTH) --version; laypnr --version; $(EQUIV) --version)
+
+# flat timing of abutted copies: one session a corner, the two side by side
+SEAM_STA = sta -no_init -no_splash -exit -threads 2
