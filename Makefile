@@ -47,7 +47,7 @@ define stage
 endef
 
 .PHONY: all rtl-lint sim synth floorplan pdn place-global scan-stitch place check-place early \
-	check-floorplan equiv ci signoff clean
+	check-floorplan equiv ci signoff clean cts route finish final-image
 
 all: place
 
@@ -100,6 +100,35 @@ pdn: $(BUILD_DIR)/pdn.stamp
 place-global: $(BUILD_DIR)/place_global.stamp
 scan-stitch: $(BUILD_DIR)/scan_stitch.stamp
 place: $(BUILD_DIR)/place.stamp
+
+# clock tree, routing and finishing, timed at the slow and the fast corner
+
+LAYOUT_CORNERS := flow/corners.tcl flow/clock_report.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
+CTS_INPUTS := $(BUILD_DIR)/place.odb flow/cts.tcl $(LAYOUT_CORNERS)
+ROUTE_INPUTS := $(BUILD_DIR)/cts.odb flow/route.tcl $(LAYOUT_CORNERS)
+FINISH_INPUTS := $(BUILD_DIR)/route.odb flow/finish.tcl $(LAYOUT_CORNERS)
+GDS_INPUTS := $(BUILD_DIR)/final.def scripts/merge_gds.py
+GDS_COMMAND := $(LAYOUT_PYTHON) scripts/merge_gds.py $(PLATFORM_DIR) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp $(filter-out $(BUILD_DIR)/%,$(CTS_INPUTS)) $(RULES)
+	$(call stage,$(CTS_INPUTS),$(PNR) flow/cts.tcl,$(BUILD_DIR)/cts.odb,$(LOGS)/cts.log)
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp $(filter-out $(BUILD_DIR)/%,$(ROUTE_INPUTS)) $(RULES)
+	$(call stage,$(ROUTE_INPUTS),$(PNR) flow/route.tcl,$(BUILD_DIR)/route.odb,$(LOGS)/route.log)
+
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/route.stamp $(filter-out $(BUILD_DIR)/%,$(FINISH_INPUTS)) $(RULES)
+	$(call stage,$(FINISH_INPUTS),$(PNR) flow/finish.tcl,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def \
+		$(BUILD_DIR)/final.v,$(LOGS)/finish.log)
+
+$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/finish.stamp $(filter-out $(BUILD_DIR)/%,$(GDS_INPUTS)) $(RULES)
+	$(call stage,$(GDS_INPUTS),$(GDS_COMMAND),$(BUILD_DIR)/final.gds,$(LOGS)/gds.log)
+
+cts: $(BUILD_DIR)/cts.stamp
+route: $(BUILD_DIR)/route.stamp
+finish: $(BUILD_DIR)/gds.stamp
+
+final-image: $(BUILD_DIR)/finish.stamp
+	LAYOUT_NAME=final $(LAYOUT_VIEWER) scripts/layout_image.tcl
 
 # checks on the placed layout
 
@@ -241,7 +270,7 @@ ci:
 .PHONY: $(CI_STEPS)
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_function -j $(THREADS)
 
 ci-flow: check-place
 
@@ -253,3 +282,171 @@ ci-floorplan: check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff_function build/signoff_early $(CI_RESULTS)
+
+# reset and scan checks: four-state simulation after reset, scan shift on the placed netlist
+# Each prints PASS or FAIL lines and exits 1 on a failure. A *-case target runs the check on
+# its bad input from tests/cases and passes only when the check fails there as it should.
+
+.PHONY: four-state four-state-case scan-shift scan-shift-case
+
+CHECK_DIR := build/own_checks
+
+# The kit-style gate model lets a 0 to X clock change act as an edge, which hides a gate
+# left shut during reset, so the bench also runs with a gate that stays shut on an unknown
+# enable.
+FOUR_STATE_GATES := open:tb/models/ICGx1_ASAP7_75t_R.sv shut:tests/four_state/icg_unknown_shut.sv
+
+# $(call four_state,rtl folder,work folder)
+define four_state
+mkdir -p $(2); failed=0; \
+for gate in $(FOUR_STATE_GATES); do \
+  name=$${gate%%:*}; \
+  printf '%s\n' $(patsubst rtl/%,$(1)/%,$(RTL)) $${gate#*:} tb/models/fakeram7_256x256.sv \
+    tests/four_state/four_state_tb.sv > $(2)/$$name.f; \
+  for cycles in 1 4; do \
+    run="gates $$name on an unknown enable, reset length $$cycles"; \
+    log=$(2)/$${name}_reset$$cycles.log; \
+    $(call SIM_RUN,$(2)/$$name.f,four_state_tb,+reset_clk_cycles=$$cycles +reset_pclk_cycles=$$cycles) > $$log 2>&1; \
+    code=$$?; last=$$(grep -E '^(PASS|FAIL) four-state' $$log | tail -n 1); \
+    if [ $$code -eq 0 ] && [ "$${last%%:*}" = "PASS four-state" ]; then echo "PASS $$run"; \
+    else echo "FAIL $$run: $${last:-no result, exit $$code}, see $$log"; grep -m 3 -o 'FAIL .*' $$log | grep -v '^FAIL four-state'; failed=1; fi; \
+  done; \
+done; \
+if [ $$failed -eq 0 ]; then echo "PASS four-state: $(1)"; else echo "FAIL four-state: $(1)"; fi; \
+exit $$failed
+endef
+
+four-state:
+	@$(call four_state,rtl,$(CHECK_DIR)/four_state)
+
+four-state-case:
+	@dir=$(CHECK_DIR)/four_state_case; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	patch -s -p1 -d $$dir < tests/cases/regs_gate_no_reset.patch || { echo "FAIL four-state-case: the patch does not apply"; exit 1; }; \
+	( $(call four_state,$$dir/rtl,$$dir) ); status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL read of' $$dir/*.log; then \
+	  echo "PASS four-state-case: the check fails on tests/cases/regs_gate_no_reset.patch"; \
+	else echo "FAIL four-state-case: the check does not fail on tests/cases/regs_gate_no_reset.patch"; exit 1; fi
+
+# The flow's netlist by default. A placed database of another build folder is written out as
+# $(CHECK_DIR)/netlists/FOLDER.v, for example SCAN_NETLIST=build/own_checks/netlists/ff1.v.
+SCAN_NETLIST ?= $(BUILD_DIR)/place.v
+SCAN_MODELS := $(CHECK_DIR)/cell_models
+
+$(BUILD_DIR)/place.v: $(BUILD_DIR)/place_netlist.stamp ;
+
+$(CHECK_DIR)/netlists/%.v: build/%/place.odb
+	@mkdir -p $(dir $@)
+	@printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $< "$(PHYSICAL_CELLS)" $@ > $(@:.v=.tcl)
+	@$(CHECK_PNR) $(@:.v=.tcl) > $(@:.v=.log) 2>&1 || { tail -n 20 $(@:.v=.log); exit 1; }
+
+$(SCAN_MODELS)/cells.v: tests/scan_shift/cell_models.tcl flow/libraries.tcl $(RULES)
+	@mkdir -p $(dir $@)
+	@MODEL_DIR=$(dir $@) $(CHECK_PNR) tests/scan_shift/cell_models.tcl > $(dir $@)models.log 2>&1 \
+		|| { tail -n 20 $(dir $@)models.log; echo "FAIL cell models: see $(dir $@)models.log"; exit 1; }
+
+# the netlist is made in a second make, so that a missing one still ends in a FAIL line
+SCAN_NETLIST_MADE = $(MAKE) --no-print-directory $(SCAN_NETLIST) \
+	|| { echo "FAIL scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+
+# $(call scan_shift,netlist,work folder)
+define scan_shift
+mkdir -p $(2); failed=0; rm -f $(2)/chains.json; \
+python3 tests/scan_shift/scan_chains.py read $(1) $(SCAN_MODELS)/cell_pins.tsv $(2)/chains.json || failed=1; \
+if [ -f $(2)/chains.json ]; then \
+  cycles=$$(python3 -c 'import json, sys; print(64 + max(c["length"] for c in json.load(open(sys.argv[1]))["chains"]))' $(2)/chains.json); \
+  printf '%s\n' tests/scan_shift/scan_shift_tb.sv $(SCAN_MODELS)/cells.v tb/models/fakeram7_256x256.sv $(1) > $(2)/files.f; \
+  for lag in 1 -1; do \
+    label=$$( [ $$lag = 1 ] && echo "pclk 1 ns after clk" || echo "clk 1 ns after pclk" ); \
+    log=$(2)/shift_lag$$lag.log; \
+    $(call SIM_RUN,$(2)/files.f,scan_shift_tb,$(SIM_GATE_OPTIONS) +cycles=$$cycles +pclk_lag_ns=$$lag) > $$log 2>&1 \
+      || { echo "FAIL shift ($$label): the simulation ended with an error, see $$log"; failed=1; }; \
+    python3 tests/scan_shift/scan_chains.py compare $(2)/chains.json $$log "$$label" || failed=1; \
+  done; \
+else failed=1; fi; \
+if [ $$failed -eq 0 ]; then echo "PASS scan-shift: $(1)"; else echo "FAIL scan-shift: $(1)"; fi; \
+exit $$failed
+endef
+
+scan-shift: $(SCAN_MODELS)/cells.v
+	@$(SCAN_NETLIST_MADE)
+	@$(call scan_shift,$(SCAN_NETLIST),$(CHECK_DIR)/scan_shift)
+
+scan-shift-case: $(SCAN_MODELS)/cells.v
+	@$(SCAN_NETLIST_MADE)
+	@failed=0; \
+	for fault in swap tie; do \
+	  dir=$(CHECK_DIR)/scan_shift_case/$$fault; mkdir -p $$dir; \
+	  python3 tests/cases/scan_netlist_fault.py $$fault $(SCAN_NETLIST) $(SCAN_MODELS)/cell_pins.tsv $$dir/netlist.v \
+	    || { echo "FAIL scan-shift-case $$fault: no faulty netlist"; failed=1; continue; }; \
+	  ( $(call scan_shift,$$dir/netlist.v,$$dir) ) > $$dir/check.log 2>&1; status=$$?; \
+	  grep '^FAIL' $$dir/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL shift (' $$dir/check.log; then \
+	    echo "PASS scan-shift-case $$fault: the check fails on the faulty netlist"; \
+	  else echo "FAIL scan-shift-case $$fault: the check does not fail on the faulty netlist"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# seam timing of two abutted copies, and the routed block's figures
+# Each reads BUILD_DIR's final views, prints PASS or FAIL lines and exits 1 on a failure. A
+# *-case target passes only when its check fails on the bad input from tests/cases.
+
+.PHONY: seam-timing seam-timing-case block-report block-report-case
+
+SEAM_DIR := $(CHECK_DIR)/seam
+REPORT_DIR := $(CHECK_DIR)/report
+SLOW_SPEF = $(firstword $(wildcard $(BUILD_DIR)/final_slow.spef) $(BUILD_DIR)/final.spef)
+
+# $(call seam_timing,work folder,corners,more variables)
+define seam_timing
+mkdir -p $(1); pids=""; failed=0; \
+for corner in $(2); do \
+  SEAM_CORNER=$$corner SEAM_DIR=$(1) $(3) $(SEAM_STA) scripts/seam_timing.tcl > $(1)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid || failed=1; done; \
+for corner in $(2); do \
+  grep -E '^(PASS|FAIL)' $(1)/$$corner.log; \
+  grep -q "^seam timing at $$corner: " $(1)/$$corner.log \
+    || { echo "FAIL seam timing at $$corner: no result, see $(1)/$$corner.log"; tail -n 3 $(1)/$$corner.log; failed=1; }; \
+done; \
+if [ $$failed -eq 0 ]; then echo "PASS seam-timing: $(BUILD_DIR)"; else echo "FAIL seam-timing: $(BUILD_DIR)"; fi; \
+exit $$failed
+endef
+
+seam-timing:
+	@$(call seam_timing,$(SEAM_DIR),slow fast,)
+
+seam-timing-case:
+	@dir=$(SEAM_DIR)/case; mkdir -p $$dir; \
+	cat $(SLOW_SPEF) tests/cases/seam_east_load.spef > $$dir/west.spef \
+	  || { echo "FAIL seam-timing-case: no SPEF copy"; exit 1; }; \
+	( $(call seam_timing,$$dir,slow,SEAM_SPEF_WEST=$$dir/west.spef) ); status=$$?; rm -f $$dir/west.spef; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL seam_setup_east_smp_slow:' $$dir/slow.log; then \
+	  echo "PASS seam-timing-case: the check fails on tests/cases/seam_east_load.spef"; \
+	else echo "FAIL seam-timing-case: the check does not fail on tests/cases/seam_east_load.spef"; exit 1; fi
+
+# $(call block_report,log,more variables)
+define block_report
+mkdir -p $(dir $(1)); $(2) $(CHECK_PNR) scripts/block_report.tcl > $(1) 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL|utilization)' $(1); \
+grep -q '^block report: ' $(1) || { echo "FAIL block report: no result, see $(1)"; tail -n 3 $(1); status=1; }; \
+if [ $$status -eq 0 ]; then echo "PASS block-report: $(BUILD_DIR)"; else echo "FAIL block-report: $(BUILD_DIR)"; fi; \
+exit $$status
+endef
+
+block-report:
+	@$(call block_report,$(REPORT_DIR)/block_report.log,)
+
+block-report-case:
+	@failed=0; \
+	for case in late_clock:skew_slow slvt:slvt_share; do \
+	  fault=$${case%%:*}; rule=$${case#*:}; dir=$(REPORT_DIR)/case_$$fault; mkdir -p $$dir; \
+	  FAULT=$$fault FAULT_DB=$$dir/final.odb $(CHECK_PNR) tests/cases/block_report_fault.tcl > $$dir/fault.log 2>&1 \
+	    || { echo "FAIL block-report-case $$fault: no faulty copy, see $$dir/fault.log"; failed=1; continue; }; \
+	  grep -E "^$$fault: " $$dir/fault.log; \
+	  ( $(call block_report,$$dir/block_report.log,REPORT_DB=$$dir/final.odb) ) > /dev/null; status=$$?; \
+	  rm -f $$dir/final.odb; grep '^FAIL' $$dir/block_report.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL $$rule:" $$dir/block_report.log; then \
+	    echo "PASS block-report-case $$fault: the check fails on the faulty copy"; \
+	  else echo "FAIL block-report-case $$fault: the check does not fail on the faulty copy"; failed=1; fi; \
+	done; \
+	exit $$failed

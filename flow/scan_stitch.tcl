@@ -85,6 +85,69 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
+# other clocks in one chain
+# Flops of any clock but the core clock's rising edge gather in the bin that holds most of
+# them. Each one found elsewhere trades places with the nearest core flop of that bin, so
+# the chain lengths stay as they are and only one chain crosses clocks.
+set core_domain clk/rise
+proc foreign_count {bin} {
+  set count 0
+  foreach member $bin {
+    if {[lindex $member 3] ne $::core_domain} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set host -1
+set host_count 0
+for {set i 0} {$i < $chain_count} {incr i} {
+  set count [foreign_count [lindex $bins $i]]
+  if {$count > $host_count} {
+    set host $i
+    set host_count $count
+  }
+}
+set traded 0
+if {$host >= 0} {
+  for {set i 0} {$i < $chain_count} {incr i} {
+    if {$i == $host} {
+      continue
+    }
+    set bin [lindex $bins $i]
+    for {set j 0} {$j < [llength $bin]} {incr j} {
+      lassign [lindex $bin $j] inst x y domain
+      if {$domain eq $core_domain} {
+        continue
+      }
+      set host_bin [lindex $bins $host]
+      set nearest -1
+      set best 0
+      for {set k 0} {$k < [llength $host_bin]} {incr k} {
+        lassign [lindex $host_bin $k] other_inst other_x other_y other_domain
+        if {$other_domain ne $core_domain} {
+          continue
+        }
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest < 0 || $distance < $best} {
+          set nearest $k
+          set best $distance
+        }
+      }
+      if {$nearest < 0} {
+        error "chain $host has no core flop left to trade for [$inst getName]"
+      }
+      set core_member [lindex $host_bin $nearest]
+      lset bins $host $nearest [lindex $bin $j]
+      lset bin $j $core_member
+      incr traded
+    }
+    lset bins $i $bin
+  }
+  puts "flops of other clocks: $host_count in chain $host, $traded traded in"
+}
+
 set band [expr {round(10.8 * [$block getDbUnitsPerMicron])}]
 proc walk {members band} {
   set keyed {}
@@ -97,29 +160,59 @@ proc walk {members band} {
   return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 2}]
 }
 
-# Flops of one clock edge run together. Those of other clocks go in the middle of a chain,
-# so that both ends are on the core clock, as the scan ports' budgets are.
+# A synchronizer's first stage must neither end a chain nor drive a lockup latch, because
+# the crossings check then sees a second path out of it. Each run of one clock therefore
+# ends on another flop, and starts on one where the run has two.
+proc is_first_stage {member} {
+  return [string match *meta_q* [string map {\\ {}} [[lindex $member 0] getName]]]
+}
+
+proc other_stages {run} {
+  return [lsearch -all -not -exact [lmap member $run {is_first_stage $member}] 1]
+}
+
+proc settle {run} {
+  set inner [other_stages $run]
+  if {![llength $inner]} {
+    error "a run of [llength $run] scan flops holds only synchronizer first stages"
+  }
+  if {[is_first_stage [lindex $run end]]} {
+    set k [lindex $inner end]
+    set run [concat [lreplace $run $k $k] [list [lindex $run $k]]]
+  }
+  set inner [other_stages $run]
+  if {[is_first_stage [lindex $run 0]] && [llength $inner] > 1} {
+    set k [lindex $inner 0]
+    set run [concat [list [lindex $run $k]] [lreplace $run $k $k]]
+  }
+  return $run
+}
+
+# Core flops start and end every chain, as the scan ports' budgets are on the core clock,
+# and the flops of other clocks run in its middle between two lockup latches.
 proc order_chain {members band} {
   set groups [dict create]
   foreach member $members {
     dict lappend groups [lindex $member 3] $member
   }
   set core_flops {}
-  if {[dict exists $groups clk/rise]} {
-    set core_flops [walk [dict get $groups clk/rise] $band]
-    dict unset groups clk/rise
+  if {[dict exists $groups $::core_domain]} {
+    set core_flops [walk [dict get $groups $::core_domain] $band]
+    dict unset groups $::core_domain
   }
-  set others {}
-  foreach domain [lsort [dict keys $groups]] {
-    lappend others {*}[walk [dict get $groups $domain] $band]
+  if {![dict size $groups]} {
+    return [settle $core_flops]
+  }
+  if {[llength $core_flops] < 2} {
+    error "a chain with flops of other clocks has [llength $core_flops] core flops to start and end it"
   }
   set half [expr {[llength $core_flops] / 2}]
-  return [concat [lrange $core_flops 0 $half-1] $others [lrange $core_flops $half end]]
-}
-
-# A chain must not end on a synchronizer's first stage: the last other flop moves to the end.
-proc is_first_stage {inst} {
-  return [regexp {(^|[./])meta_q($|[./\[$])} [string map {\\ {}} [$inst getName]]]
+  set runs [list [lrange $core_flops 0 $half-1]]
+  foreach domain [lsort [dict keys $groups]] {
+    lappend runs [walk [dict get $groups $domain] $band]
+  }
+  lappend runs [lrange $core_flops $half end]
+  return [concat {*}[lmap run $runs {settle $run}]]
 }
 
 proc output_net {iterm} {
@@ -176,11 +269,14 @@ proc remove_unloaded {inst} {
 set lockups 0
 for {set i 0} {$i < $chain_count} {incr i} {
   set chain [order_chain [lindex $bins $i] $band]
-  set k [expr {[llength $chain] - 1}]
-  while {$k > 0 && [is_first_stage [lindex $chain $k 0]]} {
-    incr k -1
+  if {[lindex $chain 0 3] ne $core_domain || [lindex $chain end 3] ne $core_domain} {
+    error "chain $i does not start and end on $core_domain flops"
   }
-  set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
+  foreach member $chain next [lrange $chain 1 end] {
+    if {[is_first_stage $member] && ($next eq "" || [lindex $next 3] ne [lindex $member 3])} {
+      error "chain $i leaves [[lindex $member 0] getName] at a clock change or its end"
+    }
+  }
 
   set net [port_net "scan_in\[$i\]"]
   set previous ""
