@@ -144,7 +144,7 @@ foreach entry $macro_clocks {
   $root setLocation {*}[driver_location $source_net]
   $root setPlacementStatus PLACED
   [$root findITerm A] connect $source_net
-  set root_net [odb::dbNet_create $block $name]
+  set root_net [odb::dbNet_create $block ${name}_net]
   $root_net setSigType CLOCK
   [$root findITerm Y] connect $root_net
   dict set macro_roots $source $root_net

@@ -22,4 +22,13 @@ if {[[ord::get_db_block] designIsRouted 0]} {
 } else {
   lappend options -display_option {Nets/* false}
 }
-save_image -resolution 0.25 {*}$options $::env(BUILD_DIR)/$name.png
+# LAYOUT_RESOLUTION in um per pixel (0.5 gives the small picture of the README)
+set resolution 0.25
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+set image $::env(BUILD_DIR)/$name.png
+if {[info exists ::env(LAYOUT_IMAGE)]} {
+  set image $::env(LAYOUT_IMAGE)
+}
+save_image -resolution $resolution {*}$options $image
