@@ -85,7 +85,8 @@ plan. The table keeps each finding with the bench run, check or run record that 
      - high
      - LVT or SLVT tree and gates on M5 to M7 from a pin at the middle of the north edge,
        gates only where the clock stops for long, 300 ps budgeted.
-     - the clock report after the clock tree, not run yet
+     - ``make block-report`` after the tree (run record "First routed layout": 236 ps of
+       insertion and 19.2 ps of skew at SS, SRAM clocks 30 to 78 ps early)
    * - R8
      - Copy A's E register drives copy B's W register directly. At FF the data arrive about
        48 ps after A's clock, against 10 ps of uncertainty, about 2 ps of hold and about
@@ -95,8 +96,8 @@ plan. The table keeps each finding with the bench run, check or run record that 
      - medium
      - Port registers within 20 ps of the mean arrival, and minimum port delays of zero
        counted from that arrival, so the block's own hold check covers the seam.
-     - seam timing of two abutted copies at SS and FF after the clock tree and at sign-off,
-       not run yet
+     - ``make seam-timing`` on the routed layout at SS and FF (seam hold +47.4 ps at FF, setup
+       +917.6 ps at SS), and the block's own hold check at sign-off
    * - R9
      - Five hold buffers on each of the 2,128 SRAM inputs are about 10,600 cells (780 um²).
        Scan flops, 4,096 word registers and about 2,800 echo flops add about 3,300 um², so the
@@ -161,7 +162,7 @@ plan. The table keeps each finding with the bench run, check or run record that 
      - placed timing in the run record "Synthesis margin against placement", and the Vt share
        at sign-off
 
-The bench runs and the four-state check run on the RTL, and the scan-shift check and the
-floorplan check on the placed design. No clock tree, hold repair or routing has been run yet
-at the built size, so the checks that cover R7 and R8, and those of R9 and O6 that need the
-routed design, have not been run.
+The bench runs and the four-state check run on the RTL, the scan-shift check and the
+floorplan check on the placed design, and the block report and the seam timing on the routed
+design. The run record "First whole sign-off" gives the sign-off's results on that layout,
+the threshold share among them. The outline of R9 is still the first estimate.

@@ -59,3 +59,33 @@ Hold is not analyzed before the clock tree. Area is the core area and its utiliz
      - 1
      - not run
      - 46,922 um², 53.7%
+   * - Retimed CORDIC and echo stages (`First routed layout`)
+     - 48205a0
+     - 1
+     - detailed placement
+     - +14.2
+     - 0
+     - not run
+     - 1 (placement's estimate)
+     - not run
+     - 46,922 um², 53.1%
+   * - First routed layout (same record)
+     - bdca557
+     - 1
+     - GDS
+     - +47.6 (flow's timer)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 46,922 um², 53.0%
+   * - First whole sign-off (`First whole sign-off`)
+     - bdca557
+     - 1
+     - sign-off, all checks but record
+     - +54.0
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 judged
+     - 46,922 um², 53.3%
