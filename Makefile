@@ -250,8 +250,17 @@ export STRIP_SCAN_OUT
 
 # sign-off
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# Every result is rebuilt first, then the sign-off command and the project's own checks run.
+# Each check runs whatever failed before it, and the target fails if any of them failed.
+OWN_CHECKS := check-floorplan four-state scan-shift seam-timing block-report
+
+signoff: $(BUILD_DIR)/gds.stamp
+	@failed=0; \
+	signoff run $(CONFIG) -j $(THREADS) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; \
+	done; \
+	exit $$failed
 
 CI_STEPS := ci-function ci-flow ci-equiv ci-early ci-floorplan
 
@@ -270,7 +279,7 @@ ci:
 .PHONY: $(CI_STEPS)
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
 ci-flow: check-place
 

@@ -363,8 +363,7 @@ Floorplan
 Outline
 -------
 
-The outline for six macros is 23 × 10.8 = 248.4 um wide and 91 × 2.16 = 196.56 um high, a
-first estimate. The die width must be a multiple of the SoC grid pitch of 10.8 um and its
+The outline for six macros is 23 × 10.8 = 248.4 um wide and 91 × 2.16 = 196.56 um high. The die width must be a multiple of the SoC grid pitch of 10.8 um and its
 height a multiple of 2.16 um (eight rows of 0.27 um), and the core is inset 2.16 um from each
 die edge. The area is derived as follows:
 
@@ -376,8 +375,42 @@ die edge. The area is derived as follows:
   chosen from the placed cell count") add about 75 to 150 um² at about 0.075 um² each, which
   gives about 54%.
 
-Utilization counts cells, tap cells and macros over the core area. The outline is fixed from
-the measured area at RTL freeze, which has not been reached.
+Utilization counts cells, tap cells and macros over the core area.
+
+The outline was fixed at RTL freeze from the area measured by the sign-off of the routed
+layout (run record "First whole sign-off"): 8,112 um² of cells, about 125 um² of tap cells and
+16,758 um² of macros, 24,995 um² in all. At 53% this needs a core of 47,160 um², which at an
+aspect of 1.3 would be a die of about 252.6 by 194.3 um. Neither size falls on its grid, so
+the pairs of grid steps around it were compared.
+
+.. list-table:: Outlines near 53% utilization
+   :header-rows: 1
+
+   * - Die (um)
+     - Core (um²)
+     - Utilization
+     - Aspect
+   * - 248.4 × 196.56
+     - 46,922
+     - 53.3%
+     - 1.26
+   * - 248.4 × 192.24
+     - 45,868
+     - 54.5%
+     - 1.29
+   * - 259.2 × 198.72
+     - 49,549
+     - 50.4%
+     - 1.30
+   * - 259.2 × 196.56
+     - 48,998
+     - 51.0%
+     - 1.32
+
+The outline is 248.4 by 196.56 um, the pair nearest 53% utilization. Its aspect is 1.26
+against the specified 1.3. The next pair toward 1.3 (248.4 by 192.24 um) is 1.5 points over
+the utilization and leaves a spine of 19.9 um for the 34 pin pairs on each cascade layer, and
+the pairs at 259.2 um are 2 to 2.6 points under it.
 
 Tiers, channels and spine
 -------------------------
