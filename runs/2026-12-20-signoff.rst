@@ -64,5 +64,9 @@ interlocks behind the register file's refusal of a start while busy and the 64-c
 of one slot's envelopes. A further equivalent mutant in another draw would drop the first
 draw under its bar.
 
+A second whole run on the same layout, with ``--record``, wrote ``runs/signoff.csv`` and
+ended in ``SIGNOFF PASS vechta_eq: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`` after 42 minutes. Its figures equal the first run's.
+
 Not run by this sign-off: the Liberty views of the block and their comparison with the
 routed layout, and the LEF abstract.

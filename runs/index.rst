@@ -82,7 +82,7 @@ Hold is not analyzed before the clock tree. Area is the core area and its utiliz
    * - First whole sign-off (`First whole sign-off`)
      - bdca557
      - 1
-     - sign-off, all checks but record
+     - sign-off, all checks but record; then SIGNOFF PASS with --record
      - +54.0
      - 0
      - +5.5 (FF)
