@@ -39,3 +39,6 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version; laypnr --version; $(EQUIV) --versio
 
 # flat timing of abutted copies: one session a corner, the two side by side
 SEAM_STA = sta -no_init -no_splash -exit -threads 2
+
+# the design tools' command names, for CI's check that the machine has them
+DESIGN_TOOLS = $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV))
