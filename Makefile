@@ -12,6 +12,12 @@ export BUILD_DIR PLATFORM_DIR SDC_FILE
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
+# names the design tools, for CI's check that the machine has them
+design-tools:
+	@echo $(DESIGN_TOOLS)
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LOGS := $(BUILD_DIR)/logs
 
