@@ -56,7 +56,7 @@ define stage
 endef
 
 .PHONY: all design-tools rtl-lint sim synth floorplan pdn place-global scan-stitch place check-place early \
-	check-floorplan equiv ci signoff clean cts route finish final-image
+	check-floorplan check-floorplan-routed check-floorplan-case equiv ci signoff clean cts route finish final-image
 
 all: place
 
@@ -223,6 +223,21 @@ early: $(BUILD_DIR)/place.stamp
 check-floorplan: $(BUILD_DIR)/place.stamp
 	$(PNR) scripts/check_floorplan.tcl
 
+# the same check on the routed layout, where utilization has both bounds
+check-floorplan-routed: $(BUILD_DIR)/finish.stamp
+	CHECK_LAYOUT=$(BUILD_DIR)/final.odb $(PNR) scripts/check_floorplan.tcl
+
+# the outline before the die-area goal, 248.4 x 196.56 um, must fail on aspect and area
+check-floorplan-case: $(BUILD_DIR)/place.stamp
+	@dir=$(CHECK_DIR)/floorplan_case; rm -rf $$dir; mkdir -p $$dir; \
+	CASE_DIR=$$dir $(PNR) tests/cases/old_outline.tcl > $$dir/case.log 2>&1 \
+	  || { tail -n 5 $$dir/case.log; echo "FAIL check-floorplan-case: no layout with the old outline"; exit 1; }; \
+	CHECK_LAYOUT=$$dir/old_outline.odb $(PNR) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	grep -E '^FAIL (outline|die)' $$dir/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL outline_aspect:' $$dir/check.log && grep -q '^FAIL die_area:' $$dir/check.log; then \
+	  echo "PASS check-floorplan-case: the check fails on the outline of 248.4 x 196.56 um"; \
+	else echo "FAIL check-floorplan-case: the check does not fail on the outline of 248.4 x 196.56 um"; exit 1; fi
+
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level below.
 EQUIV_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/equiv
@@ -261,7 +276,7 @@ export STRIP_SCAN_OUT
 
 # Every result is rebuilt first, then the sign-off command and the project's own checks run.
 # Each check runs whatever failed before it, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan four-state scan-shift seam-timing block-report views-compare
+OWN_CHECKS := check-floorplan check-floorplan-routed four-state scan-shift seam-timing block-report views-compare
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
@@ -418,17 +433,26 @@ REPORT_DIR := $(CHECK_DIR)/report
 SLOW_SPEF = $(firstword $(wildcard $(BUILD_DIR)/final_slow.spef) $(BUILD_DIR)/final.spef)
 
 # $(call seam_timing,work folder,corners,more variables)
+# Each corner runs the pair and the block alone, for the figures inside each copy.
 define seam_timing
 mkdir -p $(1); pids=""; failed=0; \
 for corner in $(2); do \
-  SEAM_CORNER=$$corner SEAM_DIR=$(1) $(3) $(SEAM_STA) scripts/seam_timing.tcl > $(1)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+  for copies in 2 1; do \
+    scope=$$( [ $$copies = 2 ] && echo pair || echo alone ); \
+    SEAM_CORNER=$$corner SEAM_COPIES=$$copies SEAM_DIR=$(1) $(3) $(SEAM_STA) scripts/seam_timing.tcl \
+      > $(1)/$${scope}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+  done; \
 done; \
 for pid in $$pids; do wait $$pid || failed=1; done; \
 for corner in $(2); do \
-  grep -E '^(PASS|FAIL)' $(1)/$$corner.log; \
-  grep -q "^seam timing at $$corner: " $(1)/$$corner.log \
-    || { echo "FAIL seam timing at $$corner: no result, see $(1)/$$corner.log"; tail -n 3 $(1)/$$corner.log; failed=1; }; \
+  for scope in pair alone; do \
+    grep -E '^(PASS|FAIL)' $(1)/$${scope}_$$corner.log; \
+    grep -q "^seam timing of the $$scope at $$corner: " $(1)/$${scope}_$$corner.log \
+      || { echo "FAIL seam timing of the $$scope at $$corner: no result, see $(1)/$${scope}_$$corner.log"; \
+           tail -n 3 $(1)/$${scope}_$$corner.log; failed=1; }; \
+  done; \
 done; \
+SEAM_SUMMARY=1 SEAM_DIR=$(1) tclsh scripts/seam_timing.tcl | tee $(1)/inside.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 if [ $$failed -eq 0 ]; then echo "PASS seam-timing: $(BUILD_DIR)"; else echo "FAIL seam-timing: $(BUILD_DIR)"; fi; \
 exit $$failed
 endef
@@ -441,7 +465,7 @@ seam-timing-case:
 	cat $(SLOW_SPEF) tests/cases/seam_east_load.spef > $$dir/west.spef \
 	  || { echo "FAIL seam-timing-case: no SPEF copy"; exit 1; }; \
 	( $(call seam_timing,$$dir,slow,SEAM_SPEF_WEST=$$dir/west.spef) ); status=$$?; rm -f $$dir/west.spef; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL seam_setup_east_smp_slow:' $$dir/slow.log; then \
+	if [ $$status -ne 0 ] && grep -q '^FAIL seam_setup_east_smp_slow:' $$dir/pair_slow.log; then \
 	  echo "PASS seam-timing-case: the check fails on tests/cases/seam_east_load.spef"; \
 	else echo "FAIL seam-timing-case: the check does not fail on tests/cases/seam_east_load.spef"; exit 1; fi
 

@@ -367,54 +367,80 @@ Floorplan
 Outline
 -------
 
-The outline for six macros is 23 × 10.8 = 248.4 um wide and 91 × 2.16 = 196.56 um high. The die width must be a multiple of the SoC grid pitch of 10.8 um and its
-height a multiple of 2.16 um (eight rows of 0.27 um), and the core is inset 2.16 um from each
-die edge. The area is derived as follows:
+The outline is 23 × 10.8 = 248.4 um wide and 89 × 2.16 = 192.24 um high, 47,752 um² at an
+aspect of 1.29. The die width must be a multiple of the SoC grid pitch of 10.8 um, its height
+a multiple of 2.16 um (eight rows of 0.27 um), its aspect within 1.29 to 1.31 and its area at
+most 47,800 um². Utilization counts cells, tap cells and macros over the core area, and the
+routed layout must lie within 52.5% to 53.5%.
 
-* the core is 244.08 × 192.24 um = 46,922 um², at aspect 1.27,
+Each core inset is set by what its edge needs.
+
+.. list-table:: Core insets
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Edge
+     - Inset
+     - Reason
+   * - north, south
+     - 0
+     - The macro tiers stand flush with these core edges, and no pin needs room inside them,
+       so the rows and the tiers run to the die edge.
+   * - west, east
+     - 1.08 um
+     - The cascade pins (0.48 um long, on M4 and M6) stand on these edges. The inset keeps the
+       rows clear of the pins, so that each pin is reached by a straight wire, and leaves
+       2.16 um between the rows of two abutted copies.
+
+The area is derived as follows:
+
+* the core is 246.24 × 192.24 um = 47,337 um², at aspect 1.28,
 * the macros take 6 × 33.25 um × 84 um = 16,758 um²,
-* placement reached 53.7% utilization (run record "Synthesis margin against placement"), so
-  the cells and tap cells take 0.537 × 46,922 − 16,758 ≈ 8,440 um²,
-* the 1,000 to 2,000 hold buffers still expected at the SRAM inputs (run record "FF_LANES
-  chosen from the placed cell count") add about 75 to 150 um² at about 0.075 um² each, which
-  gives about 54%.
+* the routed layout of the earlier outline held 8,345 um² of cells and tap cells, 25,103 um²
+  with the macros (run record "Sign-off after the level gate"), which needs 47,364 um² of
+  core at 53%.
 
-Utilization counts cells, tap cells and macros over the core area.
+The outlines around that size were compared at that area.
 
-The outline was fixed at RTL freeze from the area measured by the sign-off of the routed
-layout (run record "First whole sign-off"): 8,112 um² of cells, about 125 um² of tap cells and
-16,758 um² of macros, 24,995 um² in all. At 53% this needs a core of 47,160 um², which at an
-aspect of 1.3 would be a die of about 252.6 by 194.3 um. Neither size falls on its grid, so
-the pairs of grid steps around it were compared.
-
-.. list-table:: Outlines near 53% utilization
+.. list-table:: Outlines near 53% utilization, at 25,103 um² of cells, taps and macros
    :header-rows: 1
 
    * - Die (um)
+     - Insets (um)
      - Core (um²)
      - Utilization
      - Aspect
+     - Die area (um²)
    * - 248.4 × 196.56
+     - 2.16 at each edge
      - 46,922
-     - 53.3%
+     - 53.5%
      - 1.26
+     - 48,826
    * - 248.4 × 192.24
+     - 2.16 at each edge
      - 45,868
-     - 54.5%
+     - 54.7%
      - 1.29
+     - 47,752
+   * - 248.4 × 192.24 (chosen)
+     - 0 north and south, 1.08 west and east
+     - 47,337
+     - 53.0%
+     - 1.29
+     - 47,752
    * - 259.2 × 198.72
+     - 2.16 at each edge
      - 49,549
-     - 50.4%
+     - 50.7%
      - 1.30
-   * - 259.2 × 196.56
-     - 48,998
-     - 51.0%
-     - 1.32
+     - 51,508
 
-The outline is 248.4 by 196.56 um, the pair nearest 53% utilization. Its aspect is 1.26
-against the specified 1.3. The next pair toward 1.3 (248.4 by 192.24 um) is 1.5 points over
-the utilization and leaves a spine of 19.9 um for the 34 pin pairs on each cascade layer, and
-the pairs at 259.2 um are 2 to 2.6 points under it.
+The first outline was built until this one replaced it. Its aspect of 1.26 lies under the
+bound, and it is 1,026 um² over the die area. With the same insets, the die of 248.4 by 192.24 um is 1.2
+points over the utilization, and the next die at 1.3 is 2.3 points under it and 3,708 um² over
+the die area. Taking the insets from what each edge needs brings the outline of 248.4 by
+192.24 um to 53.0%.
 
 Tiers, channels and spine
 -------------------------
@@ -437,10 +463,10 @@ and the south tier holds X0 (history) and P0 and P1 (phase).
    +--------+---------------------+--------+------------+--------+
    C coefficient macro, X history macro, P phase macro
 
-The three columns take 3 × 33.25 = 99.75 um of the 244.08 um core width. The first two columns
+The three columns take 3 × 33.25 = 99.75 um of the 246.24 um core width. The first two columns
 pair their pin edges across channel A, and the third column is a single macro whose pin edge
-faces channel B of its own. The free width of 144.33 um is shared in proportion to the pin
-edges that each channel serves, so channel A is 96.22 um wide and channel B 48.11 um. The
+faces channel B of its own. The free width of 146.49 um is shared in proportion to the pin
+edges that each channel serves, so channel A is 97.66 um wide and channel B 48.83 um. The
 back edges of C1 and P0 face channel B, and those of C0, X0, C2 and P1 lie on the core edges.
 The spine between the tiers is 192.24 − 2 × 84 = 24.24 um high.
 

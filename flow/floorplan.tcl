@@ -24,24 +24,29 @@ proc on_grid {value pitch {offset 0.0}} {
 # which keeps rows, M4 tracks and macro pins in step at the core edges. DIE_WIDTH and
 # DIE_HEIGHT give the outline for another FF_LANES.
 set die_width 248.4
-set die_height 196.56
+set die_height 192.24
 if {[info exists ::env(DIE_WIDTH)]} {
   set die_width $::env(DIE_WIDTH)
   set die_height $::env(DIE_HEIGHT)
 }
-set core_margin 2.16
+
+# The tiers stand flush with the north and south core edges, so those edges need no inset.
+# West and east keep one M4 pin length and its spacing clear of the rows, for the cascade
+# pins and the seam with the neighbouring copy.
+set inset_west 1.08
+set inset_east 1.08
+set inset_north 0.0
+set inset_south 0.0
 set row_height 0.270
 
+set core_x0 $inset_west
+set core_y0 $inset_south
+set core_x1 [expr {$die_width - $inset_east}]
+set core_y1 [expr {$die_height - $inset_north}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-                [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
-
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$die_width - $core_margin}]
-set core_y1 [expr {$die_height - $core_margin}]
 
 # macros by role
 proc macros_of {role} {

@@ -1,9 +1,11 @@
 # CHECK_LAYOUT names the placed .def (default $BUILD_DIR/place.def, read with the LEFs under
 # PLATFORM_DIR) or .odb.
 
-# Placement is held to 58%, which leaves about three points for the clock tree and the SRAM
-# hold buffers before routing.
-set max_utilization 58.0
+# The routed layout must lie within half a point of the specified 53%. The clock tree and
+# the hold buffers only add cells, so placement is held to the upper bound already.
+set utilization_bounds {52.5 53.5}
+set aspect_bounds {1.29 1.31}
+set max_die_area 47800.0
 set macro_halo 2.16
 set chain_count 16
 set chain_spread 0.02
@@ -62,10 +64,25 @@ set die_height [um [$die dy]]
 proc multiple_of {value step} {
   return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
 }
-result [expr {[multiple_of $die_width 10.8] && [multiple_of $die_height 2.16]}] outline \
+result [expr {[multiple_of $die_width 10.8] && [multiple_of $die_height 2.16]}] outline_grid \
   [format "die %.2f x %.2f um (width in steps of 10.8, height of 2.16)" $die_width $die_height]
+set aspect [expr {$die_width / $die_height}]
+lassign $aspect_bounds low high
+result [expr {$aspect >= $low && $aspect <= $high}] outline_aspect \
+  [format "width over height %.3f (bounds %.2f .. %.2f)" $aspect $low $high]
+set die_area [expr {$die_width * $die_height}]
+result [expr {$die_area <= $max_die_area}] die_area \
+  [format "%.0f um2 (at most %.0f)" $die_area $max_die_area]
 
 # utilization
+# Cells, taps and macros over the core, fill and decap cells left out.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set macros {}
 set cells {}
 set cell_area 0.0
@@ -76,16 +93,24 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result [expr {$utilization <= $max_utilization}] utilization [format \
-  "%.1f%% of the core (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; bound %.0f%%)" \
-  $utilization $cell_area $macro_area $core_area $max_utilization]
+lassign $utilization_bounds low high
+if {$routed} {
+  set ok [expr {$utilization >= $low && $utilization <= $high}]
+  set bound [format "routed, bounds %.1f .. %.1f%%" $low $high]
+} else {
+  set ok [expr {$utilization <= $high}]
+  set bound [format "placed, at most %.1f%%" $high]
+}
+result $ok utilization [format \
+  "%.2f%% of the core (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; %s)" \
+  $utilization $cell_area $macro_area $core_area $bound]
 
 # macros
 set bad_orient {}
