@@ -142,4 +142,49 @@ foreach corner $corners {
     [format "worst %+.1f ps from the flop mean, limit %.0f" $worst_port $max_port_offset]
 }
 
+# SRAM paths
+# The early macro clock trades the inputs' hold against the read path's setup, so both are
+# reported at each corner.
+set macro_inputs {}
+set macro_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend macro_inputs $pin
+    } elseif {[$iterm isOutputSignal]} {
+      lappend macro_outputs $pin
+    }
+  }
+}
+proc worst_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+foreach corner $corners {
+  set figures {}
+  foreach label {input_setup input_hold read_setup read_hold} \
+          selection [list [list -to $macro_inputs -path_delay max] [list -to $macro_inputs -path_delay min] \
+                          [list -through $macro_outputs -path_delay max] [list -through $macro_outputs -path_delay min]] {
+    lappend figures $label [worst_slack -corner $corner {*}$selection]
+  }
+  set found [expr {[llength $macro_inputs] && [llength $macro_outputs] && "" ni [dict values $figures]}]
+  set ok [expr {$found && [tcl::mathfunc::min {*}[dict values $figures]] >= 0}]
+  result $ok sram_paths_$corner [expr {$found ? [format \
+    "worst slack over %d inputs and %d outputs: input setup %.1f, input hold %.1f, read setup %.1f, read hold %.1f ps" \
+    [llength $macro_inputs] [llength $macro_outputs] {*}[dict values $figures]] : "not every SRAM path was timed: $figures"}]
+}
+
 finish

@@ -1,8 +1,43 @@
 # SEAM_CORNER is slow or fast, one corner a session. SEAM_DIR takes the pair's netlist and the
 # reports. SEAM_SPEF_WEST and SEAM_SPEF_EAST replace the routed block's SPEF for one copy.
+# SEAM_COPIES=1 times the block alone in the same way, for the figures inside each copy.
+# SEAM_SUMMARY=1, in plain tclsh, tabulates those figures from the sessions' results.
+set work_dir $::env(SEAM_DIR)
+if {[info exists ::env(SEAM_SUMMARY)]} {
+  set failures 0
+  puts "worst slack (ps) with endpoints inside a copy, the block alone and abutted"
+  puts [format "%-6s %-6s %10s %10s %10s" corner check alone u_west u_east]
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      set row {}
+      foreach scope {alone pair} copies {{u_block} {u_west u_east}} {
+        set file $work_dir/inside_${scope}_$corner.txt
+        set figures [dict create]
+        if {[file readable $file]} {
+          set channel [open $file]
+          set figures [read $channel]
+          close $channel
+        }
+        foreach copy $copies {
+          if {[dict exists $figures $check $copy]} {
+            lappend row [format %.1f [dict get $figures $check $copy]]
+          } else {
+            lappend row missing
+            incr failures
+          }
+        }
+      }
+      puts [format "%-6s %-6s %10s %10s %10s" $corner $check {*}$row]
+    }
+  }
+  puts "[expr {$failures ? {FAIL} : {PASS}}] inside_summary: $failures figures missing"
+  exit [expr {$failures > 0}]
+}
 
 set corner $::env(SEAM_CORNER)
-set work_dir $::env(SEAM_DIR)
+set pair [expr {![info exists ::env(SEAM_COPIES)] || $::env(SEAM_COPIES) != 1}]
+set scope [expr {$pair ? "pair" : "alone"}]
+set copies [expr {$pair ? {u_west u_east} : {u_block}}]
 set build_dir $::env(BUILD_DIR)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $work_dir
@@ -16,7 +51,7 @@ proc result {ok rule detail} {
 }
 
 proc finish {} {
-  puts "seam timing at $::corner: $::failures failed"
+  puts "seam timing of the $::scope at $::corner: $::failures failed"
   exit [expr {$::failures > 0}]
 }
 
@@ -26,11 +61,14 @@ set spef $build_dir/final_$corner.spef
 if {![file exists $spef]} {
   set spef $build_dir/final.spef
 }
-set spef_files [dict create u_west $spef u_east $spef]
-if {[info exists ::env(SEAM_SPEF_WEST)]} {
+set spef_files [dict create]
+foreach copy $copies {
+  dict set spef_files $copy $spef
+}
+if {$pair && [info exists ::env(SEAM_SPEF_WEST)]} {
   dict set spef_files u_west $::env(SEAM_SPEF_WEST)
 }
-if {[info exists ::env(SEAM_SPEF_EAST)]} {
+if {$pair && [info exists ::env(SEAM_SPEF_EAST)]} {
   dict set spef_files u_east $::env(SEAM_SPEF_EAST)
 }
 switch -- $corner {
@@ -99,11 +137,19 @@ proc join_net {net high low nodes} {
 
 set top_ports {}
 set declarations {}
-set connections [dict create u_west {} u_east {}]
+set connections [dict create]
+foreach copy $copies {
+  dict set connections $copy {}
+}
 dict for {name entry} $ports {
   lassign $entry direction high low
   set pin [string map {input I output O} $direction]
-  if {$name in $shared} {
+  if {!$pair} {
+    lappend top_ports $name
+    lappend declarations "  $direction [bus $name $high];"
+    dict lappend connections u_block ".${name}($name)"
+    join_net $name $high $low [list $name $pin u_block:$name $pin]
+  } elseif {$name in $shared} {
     lappend top_ports $name
     lappend declarations "  $direction [bus $name $high];"
     foreach copy {u_west u_east} {
@@ -133,12 +179,12 @@ dict for {name entry} $ports {
     }
   }
 }
-set pair_netlist $work_dir/vechta_pair_$corner.v
+set pair_netlist $work_dir/vechta_${scope}_$corner.v
 set channel [open $pair_netlist w]
 puts $channel "// written by scripts/seam_timing.tcl from $netlist"
-puts $channel "module vechta_pair ([join $top_ports {, }]);"
+puts $channel "module vechta_$scope ([join $top_ports {, }]);"
 puts $channel [join $declarations \n]
-foreach copy {u_west u_east} {
+foreach copy $copies {
   puts $channel "  vechta_eq $copy ([join [dict get $connections $copy] {, }]);"
 }
 puts $channel endmodule
@@ -148,9 +194,9 @@ close $channel
 # The copies abut, so a top net has no wire of its own. It still needs a network that joins
 # the halves that each copy's SPEF brings, or the reader leaves them apart and a driver sees
 # neither the other half's wire nor its load. Each joint is a 1 mOhm resistor.
-set pair_spef $work_dir/vechta_pair_$corner.spef
+set pair_spef $work_dir/vechta_${scope}_$corner.spef
 set channel [open $pair_spef w]
-puts $channel "*SPEF \"ieee 1481-1999\"\n*DESIGN \"vechta_pair\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"seam_timing.tcl\""
+puts $channel "*SPEF \"ieee 1481-1999\"\n*DESIGN \"vechta_$scope\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"seam_timing.tcl\""
 puts $channel "*VERSION \"\"\n*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
 puts $channel "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
 dict for {net members} $top_nets {
@@ -179,7 +225,7 @@ read_liberty $lib_dir/fakeram7_256x256.lib
 
 read_verilog $netlist
 read_verilog $pair_netlist
-link_design vechta_pair
+link_design vechta_$scope
 
 # clocks
 set clk_period 1250
@@ -224,6 +270,9 @@ set scan_budget [expr {0.4 * $clk_period}]
 set apb_budget 4500
 
 proc copies_ports {patterns} {
+  if {!$::pair} {
+    return [get_ports $patterns]
+  }
   set names {}
   foreach pattern $patterns {
     lappend names west_$pattern east_$pattern
@@ -277,7 +326,7 @@ set sets [list $clk_first_stages $pclk_first_stages $apb_held $core_held]
 result [expr {0 ni [lmap set $sets { llength $set }]}] crossings_$corner [format \
   "%d clk and %d pclk first stages, %d and %d held registers" {*}[lmap set $sets { llength $set }]]
 
-# seam paths, bit by bit
+# worst path of a selection, as slack, start and end
 proc worst_path {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
@@ -288,57 +337,87 @@ proc worst_path {args} {
     [get_full_name [get_property $path endpoint]]]
 }
 
-set seam_buses {east_smp east_res}
-set seam_pins {}
-foreach name $seam_buses {
-  lassign [dict get $ports $name] direction high low
-  lappend seam_pins {*}[lmap bit [bits $name $high $low] { string cat u_west/ $bit }]
-}
-foreach delay {max min} check {setup hold} {
-  set worst [dict create]
-  set untimed {}
-  set strays {}
-  foreach pin $seam_pins {
-    set found [worst_path -through [get_pins $pin] -path_delay $delay]
+# seam paths, bit by bit
+if {$pair} {
+  set seam_buses {east_smp east_res}
+  set seam_pins {}
+  foreach name $seam_buses {
+    lassign [dict get $ports $name] direction high low
+    lappend seam_pins {*}[lmap bit [bits $name $high $low] { string cat u_west/ $bit }]
+  }
+  foreach delay {max min} check {setup hold} {
+    set worst [dict create]
+    set untimed {}
+    set strays {}
+    foreach pin $seam_pins {
+      set found [worst_path -through [get_pins $pin] -path_delay $delay]
+      if {![llength $found] || ![string is double -strict [lindex $found 0]]} {
+        lappend untimed $pin
+        continue
+      }
+      lassign $found slack from to
+      if {![string match u_west/* $from] || ![string match u_east/* $to]} {
+        lappend strays "$pin ($from to $to)"
+      }
+      regexp {^u_west/(\w+)} $pin -> name
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+        dict set worst $name [list $slack $pin $from $to]
+      }
+    }
+    result [expr {![llength $untimed]}] seam_${check}_timed_$corner \
+      "[expr {[llength $seam_pins] - [llength $untimed]}] of [llength $seam_pins] seam bits timed[expr {[llength $untimed] ? ", not $untimed" : ""}]"
+    result [expr {![llength $strays]}] seam_${check}_ends_$corner \
+      "[llength $strays] paths through the seam do not run from u_west to u_east[expr {[llength $strays] ? ": $strays" : ""}]"
+    dict for {name entry} $worst {
+      lassign $entry slack pin from to
+      result [expr {$slack >= 0}] seam_${check}_${name}_$corner \
+        [format "worst slack %.1f ps through %s, %s to %s" $slack $pin $from $to]
+    }
+    report_checks -through [get_pins $seam_pins] -path_delay $delay -group_path_count 5 \
+      -fields {slew cap fanout} -digits 1 > $work_dir/seam_${check}_$corner.rpt
+  }
+
+  # every other path
+  # The seam is cut last, once its own figures are taken.
+  set_false_path -through [get_pins $seam_pins]
+  foreach delay {max min} check {setup hold} {
+    set found [worst_path -path_delay $delay]
     if {![llength $found] || ![string is double -strict [lindex $found 0]]} {
-      lappend untimed $pin
+      result 0 other_${check}_$corner "no constrained path found"
       continue
     }
     lassign $found slack from to
-    if {![string match u_west/* $from] || ![string match u_east/* $to]} {
-      lappend strays "$pin ($from to $to)"
-    }
-    regexp {^u_west/(\w+)} $pin -> name
-    if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
-      dict set worst $name [list $slack $pin $from $to]
-    }
+    result [expr {$slack >= 0}] other_${check}_$corner [format "worst slack %.1f ps, %s to %s" $slack $from $to]
+    report_checks -path_delay $delay -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > $work_dir/other_${check}_$corner.rpt
   }
-  result [expr {![llength $untimed]}] seam_${check}_timed_$corner \
-    "[expr {[llength $seam_pins] - [llength $untimed]}] of [llength $seam_pins] seam bits timed[expr {[llength $untimed] ? ", not $untimed" : ""}]"
-  result [expr {![llength $strays]}] seam_${check}_ends_$corner \
-    "[llength $strays] paths through the seam do not run from u_west to u_east[expr {[llength $strays] ? ": $strays" : ""}]"
-  dict for {name entry} $worst {
-    lassign $entry slack pin from to
-    result [expr {$slack >= 0}] seam_${check}_${name}_$corner \
-      [format "worst slack %.1f ps through %s, %s to %s" $slack $pin $from $to]
-  }
-  report_checks -through [get_pins $seam_pins] -path_delay $delay -group_path_count 5 \
-    -fields {slew cap fanout} -digits 1 > $work_dir/seam_${check}_$corner.rpt
 }
 
-# every other path
-# The seam is cut last, once its own figures are taken.
-set_false_path -through [get_pins $seam_pins]
-foreach delay {max min} check {setup hold} {
-  set found [worst_path -path_delay $delay]
-  if {![llength $found] || ![string is double -strict [lindex $found 0]]} {
-    result 0 other_${check}_$corner "no constrained path found"
-    continue
+# inside each copy
+# Endpoints inside a copy, the block alone as its reference. In the pair the seam is cut by
+# then, so a copy's figures leave out the paths that the seam lines above report.
+set endpoints [concat [all_registers -data_pins] [get_pins -hierarchical */ENA]]
+set inside [dict create setup {} hold {}]
+foreach copy $copies {
+  set pins [lmap pin $endpoints {
+    expr {[string match $copy/* [get_full_name $pin]] ? $pin : [continue]}
+  }]
+  foreach delay {max min} check {setup hold} {
+    set found [worst_path -to $pins -path_delay $delay]
+    if {![llength $pins] || ![llength $found] || ![string is double -strict [lindex $found 0]]} {
+      result 0 inside_${check}_${copy}_$corner "no constrained path ends in $copy"
+      continue
+    }
+    lassign $found slack from to
+    dict set inside $check $copy $slack
+    result [expr {$slack >= 0}] inside_${check}_${copy}_$corner \
+      [format "worst slack %.1f ps over %d endpoints, %s to %s" $slack [llength $pins] $from $to]
+    report_checks -to $pins -path_delay $delay -group_path_count 5 -fields {slew cap fanout} \
+      -digits 1 > $work_dir/inside_${check}_${copy}_$corner.rpt
   }
-  lassign $found slack from to
-  result [expr {$slack >= 0}] other_${check}_$corner [format "worst slack %.1f ps, %s to %s" $slack $from $to]
-  report_checks -path_delay $delay -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $work_dir/other_${check}_$corner.rpt
 }
+set channel [open $work_dir/inside_${scope}_$corner.txt w]
+puts $channel $inside
+close $channel
 
 finish
