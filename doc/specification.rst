@@ -61,12 +61,17 @@ A lane processes one complex tap per cycle and so covers 16 taps in a frame. The
 slot (32, 48 or 64). The throughput is the same at all three sizes, and only the lane count and
 the memory count change.
 
-FF_LANES = 2 was planned. The RTL was synthesized and placed at all three sizes, and the block
-is built with FF_LANES = 1, because its placed cell count comes nearest 50,000 (51,202 cells,
-against 62,104 at FF_LANES = 2 and 72,742 at FF_LANES = 3), as recorded in the run record
-"FF_LANES chosen from the placed cell count". The block therefore has six macros (three
-coefficient, one history and two phase macros) and 16 feedforward and 16 feedback taps per
-slot.
+Size
+----
+
+The size is set by ``FF_LANES``, and the accepted range is 1 to 3 lanes (16 to 48 feedforward
+taps, six to ten macros) at unchanged throughput. FF_LANES = 2, with eight macros, was
+planned. The RTL was synthesized and placed at all three sizes, and the block is built with
+FF_LANES = 1, because its placed cell count comes nearest the 50,000 cells of the
+requirements (51,202 cells, against 62,104 at FF_LANES = 2 and 72,742 at FF_LANES = 3, run
+record "FF_LANES chosen from the placed cell count"). The built block has six macros (three
+coefficient, one history and two phase macros), inside the accepted range, and 16
+feedforward and 16 feedback taps per slot.
 
 Data flow
 =========
