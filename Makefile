@@ -276,7 +276,7 @@ export STRIP_SCAN_OUT
 
 # Every result is rebuilt first, then the sign-off command and the project's own checks run.
 # Each check runs whatever failed before it, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-floorplan-routed four-state scan-shift seam-timing block-report views-compare
+OWN_CHECKS := check-floorplan check-floorplan-routed four-state scan-shift seam-timing block-report views-compare lef-check
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
@@ -496,76 +496,114 @@ block-report-case:
 	done; \
 	exit $$failed
 
-# hand-off views: Liberty at SS, TT and FF and the LEF abstract from the routed database, one
-# corner a session, the comparison of each Liberty view with the routed netlist, and the
-# hand-off folder
+# hand-off views: Liberty of the functional and the shift mode at SS, TT and FF, the LEF
+# abstract and the shift mode's constraints from the routed database, one session each, the
+# comparison of each Liberty view with the routed netlist, the check of the abstract against
+# the pin table, and the hand-off folder
 
-.PHONY: views views-compare views-compare-case pin-table handoff
+.PHONY: views views-compare views-compare-case pin-table lef-check lef-check-case handoff
 
 VIEW_DIR := $(BUILD_DIR)/views
-VIEW_CORNERS := SS TT FF
+VIEW_NAMES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
 VIEW_LEF := $(VIEW_DIR)/$(DESIGN).lef
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
-VIEWS_INPUTS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
-# the abstract is written in the SS session
-VIEW_OUTPUTS_SS := $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_LEF)
-VIEW_OUTPUTS_TT := $(VIEW_DIR)/$(DESIGN)_TT.lib
-VIEW_OUTPUTS_FF := $(VIEW_DIR)/$(DESIGN)_FF.lib
+VIEW_LIBS := $(foreach view,$(VIEW_NAMES),$(VIEW_DIR)/$(DESIGN)_$(view).lib)
+VIEW_SDC := $(VIEW_DIR)/$(DESIGN)_shift.sdc
+VIEWS_INPUTS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.tcl flow/corners.tcl \
+	$(SDC_FILE) /opt/signoff/sdc.tcl
+# A session is named MODE_CORNER. The abstract is written in the functional session at SS, and
+# the shift mode's constraints in a session with the layout's corners.
+VIEW_SESSIONS := $(VIEW_NAMES) shift_layout
+VIEW_OUTPUTS_func_SS := $(VIEW_DIR)/$(DESIGN)_func_SS.lib $(VIEW_LEF)
+VIEW_OUTPUTS_shift_layout := $(VIEW_SDC)
+view_outputs = $(or $(VIEW_OUTPUTS_$(1)),$(VIEW_DIR)/$(DESIGN)_$(1).lib)
+view_session = VIEW_MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) VIEW_DIR=$(VIEW_DIR)
 
 $(BUILD_DIR)/views_%.stamp: $(BUILD_DIR)/finish.stamp $(filter-out $(BUILD_DIR)/%,$(VIEWS_INPUTS)) $(RULES)
-	$(call stage,$(VIEWS_INPUTS),CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl,$(VIEW_OUTPUTS_$*),$(LOGS)/views_$*.log)
+	$(call stage,$(VIEWS_INPUTS),$(call view_session,$*) $(PNR) flow/views.tcl,$(call view_outputs,$*),$(LOGS)/views_$*.log)
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views_%.stamp ;
-$(VIEW_LEF): $(BUILD_DIR)/views_SS.stamp ;
+$(VIEW_LEF): $(BUILD_DIR)/views_func_SS.stamp ;
+$(VIEW_SDC): $(BUILD_DIR)/views_shift_layout.stamp ;
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views_$(corner).stamp)
+views: $(foreach session,$(VIEW_SESSIONS),$(BUILD_DIR)/views_$(session).stamp)
 
 COMPARE_DIR := $(BUILD_DIR)/views_compare
 
-# $(call views_compare,work folder,corners,more variables for the model side)
+# $(call views_compare,work folder,views,more variables for the model side)
 define views_compare
 mkdir -p $(1); failed=0; \
-for corner in $(2); do \
-  log=$(1)/$$corner.log; \
-  { CORNER=$$corner COMPARE_DIR=$(1) COMPARE_SIDE=netlist $(CHECK_PNR) scripts/compare_views.tcl \
-    && CORNER=$$corner COMPARE_DIR=$(1) COMPARE_SIDE=model $(3) $(CHECK_PNR) scripts/compare_views.tcl; } > $$log 2>&1 \
-    || failed=1; \
+for view in $(2); do \
+  mode=$${view%_*}; corner=$${view#*_}; log=$(1)/$$view.log; \
+  { COMPARE_MODE=$$mode CORNER=$$corner COMPARE_DIR=$(1) COMPARE_SIDE=netlist $(CHECK_PNR) scripts/compare_views.tcl \
+    && COMPARE_MODE=$$mode CORNER=$$corner COMPARE_DIR=$(1) COMPARE_SIDE=model $(3) $(CHECK_PNR) scripts/compare_views.tcl; } \
+    > $$log 2>&1 || failed=1; \
   grep -E '^(PASS|FAIL)' $$log; \
-  grep -q "^views compare at $$corner: " $$log \
-    || { echo "FAIL views compare at $$corner: no result, see $$log"; tail -n 3 $$log; failed=1; }; \
+  grep -q "^views compare at $$view: " $$log \
+    || { echo "FAIL views compare at $$view: no result, see $$log"; tail -n 3 $$log; failed=1; }; \
 done; \
-COMPARE_DIR=$(1) COMPARE_CORNERS="$(2)" COMPARE_SIDE=summary tclsh scripts/compare_views.tcl || failed=1; \
+COMPARE_DIR=$(1) COMPARE_VIEWS="$(2)" COMPARE_SIDE=summary tclsh scripts/compare_views.tcl || failed=1; \
 if [ $$failed -eq 0 ]; then echo "PASS views-compare: $(BUILD_DIR)"; else echo "FAIL views-compare: $(BUILD_DIR)"; fi; \
 exit $$failed
 endef
 
 views-compare: views
-	@$(call views_compare,$(COMPARE_DIR),$(VIEW_CORNERS),)
+	@$(call views_compare,$(COMPARE_DIR),$(VIEW_NAMES),)
 
-views-compare-case: $(VIEW_DIR)/$(DESIGN)_SS.lib
-	@dir=$(COMPARE_DIR)/case; rm -rf $$dir; mkdir -p $$dir; \
-	python3 tests/cases/shift_liberty_arc.py $(VIEW_DIR)/$(DESIGN)_SS.lib $$dir/$(DESIGN)_SS.lib \
-	  'west_smp[5]' setup_rising clk 20 || { echo "FAIL views-compare-case: no shifted view"; exit 1; }; \
-	( $(call views_compare,$$dir,SS,VIEW_LIB=$$dir/$(DESIGN)_SS.lib) ) > $$dir/check.log; status=$$?; \
-	rm -f $$dir/$(DESIGN)_SS.lib; grep '^FAIL' $$dir/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL views_SS_setup: .* west_smp\[5\] ' $$dir/check.log; then \
-	  echo "PASS views-compare-case: the comparison fails on the arc moved by 20 ps"; \
-	else echo "FAIL views-compare-case: the comparison does not fail on the arc moved by 20 ps"; exit 1; fi
+# one arc moved by 20 ps in a functional and in a shift view: west_smp[5] setup, scan_en hold
+VIEW_FAULTS := func_SS:west_smp[5]:setup_rising shift_SS:scan_en:hold_rising
+
+views-compare-case: $(VIEW_DIR)/$(DESIGN)_func_SS.lib $(VIEW_DIR)/$(DESIGN)_shift_SS.lib
+	@failed=0; \
+	for fault in $(foreach fault,$(VIEW_FAULTS),'$(fault)'); do \
+	  IFS=: read -r view pin arc <<< "$$fault"; kind=$${arc%_rising}; \
+	  dir=$(COMPARE_DIR)/case_$$view; rm -rf $$dir; mkdir -p $$dir; lib=$$dir/$(DESIGN)_$$view.lib; \
+	  python3 tests/cases/shift_liberty_arc.py $(VIEW_DIR)/$(DESIGN)_$$view.lib $$lib "$$pin" $$arc clk 20 \
+	    || { echo "FAIL views-compare-case $$view: no shifted view"; failed=1; continue; }; \
+	  ( $(call views_compare,$$dir,$$view,VIEW_LIB=$$lib) ) > $$dir/check.log; status=$$?; \
+	  rm -f $$lib; grep '^FAIL' $$dir/check.log; \
+	  if [ $$status -ne 0 ] && grep "^FAIL views_$${view}_$$kind: " $$dir/check.log | grep -qF " at $$pin "; then \
+	    echo "PASS views-compare-case $$view: the comparison fails on $$pin $$kind moved by 20 ps"; \
+	  else echo "FAIL views-compare-case $$view: the comparison does not fail on $$pin $$kind moved by 20 ps"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+LEF_CHECK_DIR := $(BUILD_DIR)/lef_check
 
 pin-table: $(VIEW_LEF)
 	python3 scripts/pin_table.py $(VIEW_LEF) $(HANDOFF_DIR)
 
-# The comparison runs last, and its output stays with the files it judged.
-handoff: $(BUILD_DIR)/gds.stamp views pin-table
-	@mkdir -p $(HANDOFF_DIR)
+lef-check: pin-table
+	@python3 scripts/check_lef_pins.py $(VIEW_LEF) $(HANDOFF_DIR)/$(DESIGN)_pins.csv $(TECH_LEF)
+
+# east_smp[3] moved 0.96 um north in a copy of the abstract, against the table of the original
+lef-check-case: pin-table
+	@dir=$(LEF_CHECK_DIR)/case; rm -rf $$dir; mkdir -p $$dir; \
+	python3 tests/cases/move_lef_pin.py $(VIEW_LEF) $$dir/moved_pin.lef \
+	  || { echo "FAIL lef-check-case: no copy with the pin moved"; exit 1; }; \
+	python3 scripts/check_lef_pins.py $$dir/moved_pin.lef $(HANDOFF_DIR)/$(DESIGN)_pins.csv $(TECH_LEF) \
+	  > $$dir/check.log; status=$$?; \
+	grep '^FAIL' $$dir/check.log; \
+	if [ $$status -ne 0 ] && grep -qF 'FAIL signal_pins: ' $$dir/check.log && grep -qF 'east_smp[3] offset' $$dir/check.log; then \
+	  echo "PASS lef-check-case: the check fails on east_smp[3] moved by 0.96 um"; \
+	else echo "FAIL lef-check-case: the check does not fail on east_smp[3] moved by 0.96 um"; exit 1; fi
+
+# The kit has one set of extraction rules, so the one SPEF serves every corner. The
+# comparison and the abstract check run last, and their output stays with the files they
+# judged.
+handoff: $(BUILD_DIR)/gds.stamp views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
-	cp $(BUILD_DIR)/final.sdc $(HANDOFF_DIR)/$(DESIGN).sdc
-	cp $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_DIR)/
-	@( $(call views_compare,$(COMPARE_DIR),$(VIEW_CORNERS),) ) > $(HANDOFF_DIR)/views_compare.txt; status=$$?; \
+	cp $(BUILD_DIR)/final.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	cp $(VIEW_SDC) $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_DIR)/
+	python3 scripts/pin_table.py $(VIEW_LEF) $(HANDOFF_DIR)
+	@( $(call views_compare,$(COMPARE_DIR),$(VIEW_NAMES),) ) > $(HANDOFF_DIR)/views_compare.txt; status=$$?; \
 	cat $(HANDOFF_DIR)/views_compare.txt; \
-	cd $(HANDOFF_DIR) && sha256sum $(DESIGN)* views_compare.txt > SHA256SUMS; \
+	python3 scripts/check_lef_pins.py $(VIEW_LEF) $(HANDOFF_DIR)/$(DESIGN)_pins.csv $(TECH_LEF) \
+	  > $(HANDOFF_DIR)/lef_check.txt || status=1; \
+	cat $(HANDOFF_DIR)/lef_check.txt; \
+	cd $(HANDOFF_DIR) && sha256sum $(DESIGN)* views_compare.txt lef_check.txt > SHA256SUMS; \
 	exit $$status

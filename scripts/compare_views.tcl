@@ -33,28 +33,58 @@ proc listed {names} {
   return [join $shown {, }]
 }
 
-# worst differences over the corners
+# worst differences over the views, and the ports that no view times
 if {$side eq "summary"} {
   set worst [dict create]
   set totals [dict create]
-  foreach corner $::env(COMPARE_CORNERS) {
-    set file $work_dir/summary_$corner.tsv
+  set untimed [dict create]
+  foreach view $::env(COMPARE_VIEWS) {
+    set file $work_dir/summary_$view.tsv
     if {![file readable $file]} {
-      result 0 views_summary_$corner "$file is missing"
+      result 0 views_summary_$view "$file is missing"
       continue
     }
     foreach line [read_lines $file] {
       if {[llength $line] != 6 || [lindex $line 0] ni $kinds || ![string is double -strict [lindex $line 2]]} {
-        result 0 views_summary_$corner "unparsed line in $file: $line"
+        result 0 views_summary_$view "unparsed line in $file: $line"
         continue
       }
       lassign $line kind count difference port edge clock
       if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
-        dict set worst $kind [list $difference "$corner $port $edge, $clock"]
+        dict set worst $kind [list $difference "$view $port $edge, $clock"]
       }
       dict incr totals $kind $count
     }
+    set file $work_dir/untimed_$view.tsv
+    if {![file readable $file]} {
+      result 0 views_summary_$view "$file is missing"
+      continue
+    }
+    foreach line [read_lines $file] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line port loads
+      dict lappend untimed $port $loads
+    }
   }
+  set views [llength $::env(COMPARE_VIEWS)]
+  set open_ports {}
+  set unread {}
+  dict for {port loads} $untimed {
+    if {[llength $loads] < $views} {
+      continue
+    }
+    if {[tcl::mathfunc::max {*}$loads] > 0} {
+      lappend open_ports $port
+    } else {
+      lappend unread $port
+    }
+  }
+  result [expr {![llength $open_ports]}] views_summary_ports [format \
+    "%d ports that no view times: %d without a load in the netlist (%s), %d with one%s" \
+    [expr {[llength $open_ports] + [llength $unread]}] [llength $unread] [listed [lsort -dictionary $unread]] \
+    [llength $open_ports] [expr {[llength $open_ports] ? " ([listed [lsort -dictionary $open_ports]])" : ""}]]
   foreach kind $kinds {
     if {![dict exists $worst $kind]} {
       result 0 views_summary_$kind "no figures"
@@ -62,29 +92,32 @@ if {$side eq "summary"} {
     }
     lassign [dict get $worst $kind] difference where
     result [expr {abs($difference) <= $limit}] views_summary_$kind [format \
-      "worst difference %+.2f ps (%s) over %d figures at %s, limit %.0f" $difference $where \
-      [dict get $totals $kind] $::env(COMPARE_CORNERS) $limit]
+      "worst difference %+.2f ps (%s) over %d figures of %s, limit %.0f" $difference $where \
+      [dict get $totals $kind] [join $::env(COMPARE_VIEWS) {, }] $limit]
   }
   puts "views compare summary: $failures failed"
   exit [expr {$failures > 0}]
 }
 
+set mode $::env(COMPARE_MODE)
 set corner $::env(CORNER)
+set view ${mode}_$corner
 set build_dir $::env(BUILD_DIR)
 set netlist $build_dir/final.v
-set figure_file $work_dir/netlist_$corner.tsv
-set top_sdc $work_dir/top_$corner.sdc
-set ports_sdc $work_dir/ports_$corner.sdc
+set figure_file $work_dir/netlist_$view.tsv
+set untimed_file $work_dir/untimed_$view.tsv
+set top_sdc $work_dir/top_$view.sdc
+set ports_sdc $work_dir/ports_$view.sdc
 
 proc finish {label} {
-  puts "$label at $::corner: $::failures failed"
+  puts "$label at $::view: $::failures failed"
   exit [expr {$::failures > 0}]
 }
 
 proc require {files label} {
   foreach file $files {
     if {![file readable $file]} {
-      result 0 views_${::corner}_inputs "$file is missing"
+      result 0 views_${::view}_inputs "$file is missing"
     }
   }
   if {$::failures} {
@@ -93,12 +126,13 @@ proc require {files label} {
 }
 
 # constraints as the timer holds them
-# Clocks, uncertainty, global derates, case analysis and loads go to the model's top. Port
-# delays give each port its clock and are replaced by zero on both sides, so that a figure is
-# counted from the clock port's edge. Exceptions and the SRAM's derate name cells inside the
-# block, which the model already holds.
+# Clocks, uncertainty, case analysis and loads go to the model's top. Port delays give each
+# port its clock and are replaced by zero on both sides, so that a figure is counted from the
+# clock port's edge. The global derates are the block's, which the top applies to the model's
+# cell by its own lines. Exceptions and the SRAM's derate name cells inside the block, which
+# the model already holds.
 proc read_constraints {file} {
-  set found [dict create clocks {} ports {} keep {} dropped 0 unparsed {}]
+  set found [dict create clocks {} ports {} keep {} derates {} dropped 0 unparsed {}]
   set text ""
   foreach line [read_lines $file] {
     if {[string index $line end] eq "\\"} {
@@ -119,9 +153,10 @@ proc read_constraints {file} {
       dict lappend found keep $command
     } elseif {[regexp {^set_propagated_clock \[get_clocks \{\S+\}\]$} $command]
               || [regexp {^set_load -pin_load \S+ \[get_ports \{\S+\}\]$} $command]
-              || [regexp {^set_case_analysis \S+ \[get_ports \{\S+\}\]$} $command]
-              || [regexp {^set_timing_derate(?: -(?:cell|net)_delay)? -(?:early|late) \S+$} $command]} {
+              || [regexp {^set_case_analysis \S+ \[get_ports \{\S+\}\]$} $command]} {
       dict lappend found keep $command
+    } elseif {[regexp {^set_timing_derate(?: -(?:cell|net)_delay)? -(?:early|late) \S+$} $command]} {
+      dict lappend found derates $command
     } elseif {[regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\](?: -(?:min|max))?(?: -add_delay)? \[get_ports \{(\S+)\}\]$} \
                  $command -> direction clock port]} {
       if {[dict exists $found ports $port] && [lindex [dict get $found ports $port] 1] ne $clock} {
@@ -167,7 +202,7 @@ proc port_figures {constraints} {
           }
           set far_end [get_full_name [get_property $path [expr {$input ? "endpoint" : "startpoint"}]]]
           if {![string is double -strict $slack] || ![dict exists $clocks $clock period]} {
-            result 0 views_${::corner}_paths "$name: slack '$slack' on clock '$clock' can't be read"
+            result 0 views_${::view}_paths "$name: slack '$slack' on clock '$clock' can't be read"
             continue
           }
           set period [dict get $clocks $clock period]
@@ -200,14 +235,14 @@ proc read_corner_libraries {corner} {
   read_liberty $lib_dir/fakeram7_256x256.lib
 }
 
-if {$corner ni {SS TT FF}} {
-  result 0 views_${corner}_inputs "CORNER must be SS, TT or FF"
+if {$mode ni {func shift} || $corner ni {SS TT FF}} {
+  result 0 views_${view}_inputs "COMPARE_MODE must be func or shift and CORNER SS, TT or FF"
   finish "views compare"
 }
 
 # routed netlist
 if {$side eq "netlist"} {
-  file delete $figure_file $top_sdc $ports_sdc $work_dir/summary_$corner.tsv
+  file delete $figure_file $untimed_file $top_sdc $ports_sdc $work_dir/summary_$view.tsv
   set spef $build_dir/final.spef
   require [list $netlist $spef $::env(SDC_FILE)] "netlist figures"
   read_corner_libraries $corner
@@ -217,13 +252,17 @@ if {$side eq "netlist"} {
   # The port delays are replaced below, so the SDC is read before ::clock_tree_built is set,
   # and its budgets count from the ideal clock edge.
   read_spef $spef
-  set ::SIGNOFF_MODE func
+  set ::SIGNOFF_MODE $mode
   set ::SDC_DRIVING_CELL 0
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  # scan_en free, as the shift views are written
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   read_spef $spef
 
-  set written $work_dir/written_$corner.sdc
+  set written $work_dir/written_$view.sdc
   write_sdc $written
   set constraints [read_constraints $written]
   set unparsed [dict get $constraints unparsed]
@@ -235,9 +274,9 @@ if {$side eq "netlist"} {
     }
   }
   result [expr {![llength $unparsed] && $complete && [dict size [dict get $constraints ports]]}] \
-    views_${corner}_constraints [format "%d clocks, %d ports with delays, %d lines for the top, %d internal lines left out%s" \
+    views_${view}_constraints [format "%d clocks, %d ports with delays, %d lines for the top, %d global derates, %d internal lines left out%s" \
     [dict size $clocks] [dict size [dict get $constraints ports]] [llength [dict get $constraints keep]] \
-    [dict get $constraints dropped] [expr {[llength $unparsed] ? "; unparsed in $written: [listed $unparsed]" : ""}]]
+    [llength [dict get $constraints derates]] [dict get $constraints dropped] [expr {[llength $unparsed] ? "; unparsed in $written: [listed $unparsed]" : ""}]]
   if {$failures} {
     finish "netlist figures"
   }
@@ -257,12 +296,23 @@ if {$side eq "netlist"} {
     lappend lines [concat $key $value]
   }
   write_lines $figure_file $lines
-  result [expr {[dict size $figures] > 0}] views_${corner}_netlist "[dict size $figures] figures of $netlist"
+  result [expr {[dict size $figures] > 0}] views_${view}_netlist "[dict size $figures] figures of $netlist"
+
+  # untimed ports with the number of cell pins on their nets
+  set timed [lsort -unique [lmap key [dict keys $figures] { lindex $key 0 }]]
+  set lines {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $clocks $name] && $name ni $timed} {
+      lappend lines [list $name [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]]
+    }
+  }
+  write_lines $untimed_file $lines
   finish "netlist figures"
 }
 
 # Liberty view
-set view_lib $build_dir/views/vechta_eq_$corner.lib
+set view_lib $build_dir/views/vechta_eq_$view.lib
 if {[info exists ::env(VIEW_LIB)]} {
   set view_lib $::env(VIEW_LIB)
 }
@@ -355,7 +405,7 @@ dict for {name direction} $port_bits {
   }
 }
 set extra [lmap name [dict keys $pins] { expr {[dict exists $port_bits $name] ? [continue] : $name} }]
-set ok [expr {![llength $unparsed] && $library eq "vechta_eq" && $cells eq "vechta_eq"
+set ok [expr {![llength $unparsed] && $library eq "vechta_eq_$view" && $cells eq "vechta_eq"
               && ![llength $missing] && ![llength $wrong] && ![llength $extra]}]
 set detail [format "%d lines, library '%s', cells '%s', %d pins; arcs %s" $number $library $cells \
   [dict size $pins] [join [lmap {type count} $arcs { string cat "$count $type" }] {, }]]
@@ -365,13 +415,13 @@ foreach {label names} [list "unparsed" $unparsed "pins missing" $missing "direct
     append detail "; $label: [listed $names]"
   }
 }
-result $ok views_${corner}_liberty "$view_lib: $detail"
+result $ok views_${view}_liberty "$view_lib: $detail"
 if {!$ok} {
   finish "views compare"
 }
 
 # the model as the only cell of a top
-set top_netlist $work_dir/model_top_$corner.v
+set top_netlist $work_dir/model_top_$view.v
 set declarations {}
 set connections {}
 dict for {name entry} $ports {
@@ -387,12 +437,21 @@ read_liberty $view_lib
 read_verilog $top_netlist
 link_design vechta_eq_top
 
-# the netlist side's constraints, with the block's derates
-# The model's clock-to-output arcs are written without derates, and the top's derates act on
-# them as on the cells of the flat netlist. Setup and hold arcs carry the derates already and
-# are checks, which set_timing_derate -cell_delay leaves alone.
+# the netlist side's constraints, and the derates of a top
+# The model's clock-to-output arcs are written without derates, while its setup and hold arcs
+# carry them. The top therefore gives the model's cell the block's derates on its delays and
+# none on its checks, by exactly the last four lines, which the integration notes give. The
+# top's own derates stand ahead of them with other values, to show that the cell keeps its own.
 read_sdc $top_sdc
 read_sdc $ports_sdc
+set_timing_derate -early 0.90
+set_timing_derate -late 1.10
+set_timing_derate -cell_check -early 0.90
+set_timing_derate -cell_check -late 1.10
+set_timing_derate -cell_delay -early 0.95 [get_lib_cells */vechta_eq]
+set_timing_derate -cell_delay -late 1.05 [get_lib_cells */vechta_eq]
+set_timing_derate -cell_check -early 1.0 [get_lib_cells */vechta_eq]
+set_timing_derate -cell_check -late 1.0 [get_lib_cells */vechta_eq]
 set constraints [read_constraints $top_sdc]
 set model [port_figures $constraints]
 
@@ -400,14 +459,14 @@ set model [port_figures $constraints]
 set reference [dict create]
 foreach line [read_lines $figure_file] {
   if {[llength $line] != 7 || [lindex $line 1] ni $kinds || ![string is double -strict [lindex $line 4]]} {
-    result 0 views_${corner}_netlist "unparsed line in $figure_file: $line"
+    result 0 views_${view}_netlist "unparsed line in $figure_file: $line"
     continue
   }
   dict set reference [lrange $line 0 3] [lrange $line 4 end]
 }
 
-set report $work_dir/views_compare_$corner.rpt
-set rows [list "# $corner: figures in ps from the clock port's edge; setup, hold and clock-to-output\
+set report $work_dir/views_compare_$view.rpt
+set rows [list "# $view: figures in ps from the clock port's edge; setup, hold and clock-to-output\
   of each port on the netlist (final.v with final.spef) and the model ($view_lib)" \
   [format "%-16s %-5s %-20s %-5s %10s %10s %8s  %s" port clock figure edge netlist model difference path_end]]
 set worst [dict create]
@@ -444,7 +503,7 @@ dict for {name direction} $port_bits {
     lappend untimed $name
   }
 }
-result [expr {![llength $only_netlist] && ![llength $only_model]}] views_${corner}_ports [format \
+result [expr {![llength $only_netlist] && ![llength $only_model]}] views_${view}_ports [format \
   "%d ports timed, %d untimed in the netlist and in the model (%s)%s%s" [llength [lsort -unique $timed]] \
   [llength $untimed] [listed $untimed] \
   [expr {[llength $only_netlist] ? "; no model arc for [listed $only_netlist]" : ""}] \
@@ -453,15 +512,15 @@ result [expr {![llength $only_netlist] && ![llength $only_model]}] views_${corne
 set summary {}
 foreach kind $kinds {
   if {![dict exists $worst $kind]} {
-    result 0 views_${corner}_$kind "no figures compared"
+    result 0 views_${view}_$kind "no figures compared"
     continue
   }
   lassign [dict get $worst $kind] difference port edge clock
-  result [expr {abs($difference) <= $limit}] views_${corner}_$kind [format \
+  result [expr {abs($difference) <= $limit}] views_${view}_$kind [format \
     "%d figures, worst difference %+.2f ps at %s (%s, %s), limit %.0f" [dict get $counts $kind] $difference \
     $port $edge $clock $limit]
   lappend summary [list $kind [dict get $counts $kind] [format %.6f $difference] $port $edge $clock]
 }
-write_lines $work_dir/summary_$corner.tsv $summary
+write_lines $work_dir/summary_$view.tsv $summary
 puts "figures of every port: $report"
 finish "views compare"
