@@ -30,13 +30,14 @@ if {[info exists ::env(DIE_WIDTH)]} {
   set die_height $::env(DIE_HEIGHT)
 }
 
-# The tiers stand flush with the north and south core edges, so those edges need no inset.
-# West and east keep one M4 pin length and its spacing clear of the rows, for the cascade
-# pins and the seam with the neighbouring copy.
-set inset_west 1.08
-set inset_east 1.08
-set inset_north 0.0
-set inset_south 0.0
+# Each edge keeps only the inset that it needs, on the grid of rows and sites. The cells'
+# layers reach 23 nm past their rows and must stay inside the die, so north and south, which
+# hold only the macro tiers, keep one row. West and east keep the 0.48 um cascade pins clear of
+# the rows.
+set inset_west 0.54
+set inset_east 0.54
+set inset_north 0.27
+set inset_south 0.27
 set row_height 0.270
 
 set core_x0 $inset_west
@@ -130,9 +131,12 @@ if {$lone} {
   lset channels end 1 [expr {$core_x1 - $macro_width}]
 }
 
-# tiers flush with the north and south core edges
-set north_y [expr {$core_y1 - $macro_height}]
-set south_y $core_y0
+# tiers at the north and south core edges
+# The macro pins lie on the M4 tracks (pitch 48 nm) only when a macro's origin does, so each
+# tier stands on the track next to its core edge, at most 48 nm inside it.
+set track_pitch 0.048
+set north_y [expr {floor(($core_y1 - $macro_height) / $track_pitch + 1e-6) * $track_pitch}]
+set south_y [expr {ceil($core_y0 / $track_pitch - 1e-6) * $track_pitch}]
 set spine_y0 [expr {$south_y + $macro_height}]
 set spine_y1 $north_y
 set spine_height [expr {$spine_y1 - $spine_y0}]

@@ -113,6 +113,8 @@ result $ok utilization [format \
   $utilization $cell_area $macro_area $core_area $bound]
 
 # macros
+# a tier stands on the M4 track next to its core edge
+set tier_gap [expr {round(0.048 * $dbu)}]
 set bad_orient {}
 set not_flush {}
 set blind {}
@@ -124,7 +126,7 @@ foreach inst $macros {
     lappend bad_orient "[clean [$inst getName]] $orient"
     continue
   }
-  if {[$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} {
+  if {abs([$box yMin] - [$core yMin]) > $tier_gap && abs([$box yMax] - [$core yMax]) > $tier_gap} {
     lappend not_flush [clean [$inst getName]]
   }
   set probe_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -149,7 +151,7 @@ foreach inst $macros {
 result [expr {[llength $macros] > 0 && [llength $bad_orient] == 0}] macro_orientation \
   "[llength $macros] macros, R0 or MY family only; wrong: [expr {[llength $bad_orient] ? $bad_orient : {none}}]"
 result [expr {[llength $macros] > 0 && [llength $not_flush] == 0}] macro_tiers \
-  "flush with the north or south core edge; off: [expr {[llength $not_flush] ? $not_flush : {none}}]"
+  "within 48 nm of the north or south core edge; off: [expr {[llength $not_flush] ? $not_flush : {none}}]"
 result [expr {[llength $macros] > 0 && [llength $blind] == 0}] macro_pin_edges \
   "pin edges face a channel; blocked: [expr {[llength $blind] ? $blind : {none}}]"
 
@@ -174,7 +176,7 @@ set spine_y0 [$core yMin]
 set spine_y1 [$core yMax]
 foreach macro $macros {
   set box [$macro getBBox]
-  if {[$box yMin] == [$core yMin]} {
+  if {abs([$box yMin] - [$core yMin]) <= $tier_gap} {
     set spine_y0 [expr {max($spine_y0, [$box yMax])}]
   } else {
     set spine_y1 [expr {min($spine_y1, [$box yMin])}]
