@@ -109,11 +109,13 @@ covered it.
        cells come to 8,000 to 9,500 um² and the planned die of 270 by 208 um reads about 57%.
      - medium
      - First die of 280.8 by 216 um at FF_LANES = 2, and 248.4 by 196.56 um at the built
-       FF_LANES = 1. SRAM input hold met by clocking the macros about 50 ps early. Outline
-       fixed from the measured area at RTL freeze, and FF_LANES chosen on the placed cell
-       count.
-     - run record "FF_LANES chosen from the placed cell count", and the floorplan check
-       (``make check-floorplan``) at placement
+       FF_LANES = 1, then 248.4 by 192.24 um with each core inset set by its edge. SRAM input
+       hold met by clocking the macros ahead of the flops and by hold repair. Outline fixed
+       from the measured area, and FF_LANES chosen on the placed cell count.
+     - run records "FF_LANES chosen from the placed cell count" and "Outline at 248.4 by
+       192.24 um", the floorplan check at placement and on the routed layout
+       (``make check-floorplan``, ``make check-floorplan-routed``), and the SRAM paths of
+       ``make block-report``
    * - R10
      - At FF_LANES = 3 five macros a tier with two channels left one pin edge facing another
        macro's back or the core edge. At FF_LANES = 1 the outline is about 234 by 180 um, so

@@ -378,7 +378,8 @@ a multiple of 2.16 um (eight rows of 0.27 um), its aspect within 1.29 to 1.31 an
 most 47,800 um². Utilization counts cells, tap cells and macros over the core area, and the
 routed layout must lie within 52.5% to 53.5%.
 
-Each core inset is set by what its edge needs.
+Each core inset is set by what its edge needs, on the grid of rows (0.27 um) and sites
+(0.054 um).
 
 .. list-table:: Core insets
    :header-rows: 1
@@ -388,18 +389,17 @@ Each core inset is set by what its edge needs.
      - Inset
      - Reason
    * - north, south
-     - 0
-     - The macro tiers stand flush with these core edges, and no pin needs room inside them,
-       so the rows and the tiers run to the die edge.
+     - 0.27 um
+     - These edges hold only the macro tiers and carry no signal pin. One row is enough to
+       keep the cells' layers, which reach 23 nm past their rows, inside the die.
    * - west, east
-     - 1.08 um
-     - The cascade pins (0.48 um long, on M4 and M6) stand on these edges. The inset keeps the
-       rows clear of the pins, so that each pin is reached by a straight wire, and leaves
-       2.16 um between the rows of two abutted copies.
+     - 0.54 um
+     - The cascade pins (0.48 um long, on M4 and M6) stand on these edges, and the rows
+       begin clear of them.
 
 The area is derived as follows:
 
-* the core is 246.24 × 192.24 um = 47,337 um², at aspect 1.28,
+* the core is 247.32 × 191.7 um = 47,411 um² (710 rows), at aspect 1.29,
 * the macros take 6 × 33.25 um × 84 um = 16,758 um²,
 * the routed layout of the earlier outline held 8,345 um² of cells and tap cells, 25,103 um²
   with the macros (run record "Sign-off after the level gate"), which needs 47,364 um² of
@@ -429,9 +429,9 @@ The outlines around that size were compared at that area.
      - 1.29
      - 47,752
    * - 248.4 × 192.24 (chosen)
-     - 0 north and south, 1.08 west and east
-     - 47,337
-     - 53.0%
+     - 0.27 north and south, 0.54 west and east
+     - 47,411
+     - 52.9%
      - 1.29
      - 47,752
    * - 259.2 × 198.72
@@ -442,15 +442,17 @@ The outlines around that size were compared at that area.
      - 51,508
 
 The first outline was built until this one replaced it. Its aspect of 1.26 lies under the
-bound, and it is 1,026 um² over the die area. With the same insets, the die of 248.4 by 192.24 um is 1.2
-points over the utilization, and the next die at 1.3 is 2.3 points under it and 3,708 um² over
-the die area. Taking the insets from what each edge needs brings the outline of 248.4 by
-192.24 um to 53.0%.
+bound, and it is 1,026 um² over the die area. With the same insets, the die of 248.4 by 192.24
+um is 1.2 points over the utilization, and the next die at 1.3 is 2.3 points under it and
+3,708 um² over the die area. Taking the insets from what each edge needs brings the outline of
+248.4 by 192.24 um to 52.9%, and the routed layout reads 53.2% (run record "Outline at 248.4
+by 192.24 um"). A layout without the north and south insets was also built. It read 53.3%,
+but the rails, implants and metal of its outer rows reached 23 nm past the die.
 
 Tiers, channels and spine
 -------------------------
 
-The macros stand in two tiers, flush with the north and south core edges, and no macro is
+The macros stand in two tiers at the north and south core edges, and no macro is
 rotated by 90 degrees. In orientation R0 a macro's pins are on its west edge, and MY puts them
 on the east edge. The north tier holds the coefficient macros, and the south tier holds the
 history macros and then the phase macros. At FF_LANES = 1 the north tier holds C0, C1 and C2,
@@ -462,18 +464,20 @@ and the south tier holds X0 (history) and P0 and P1 (phase).
    +--------+---------------------+--------+------------+--------+
    | C0 MY  |      channel A      | C1 R0  | channel B  | C2 R0  |  north tier, 84 um
    +--------+                     +--------+            +--------+
-   W   W regs                   M regs, merge                E regs   E  spine, 24.24 um
+   W   W regs                   M regs, merge                E regs   E  spine, 23.66 um
    +--------+                     +--------+            +--------+
    | X0 MY  |      channel A      | P0 R0  | channel B  | P1 R0  |  south tier, 84 um
    +--------+---------------------+--------+------------+--------+
    C coefficient macro, X history macro, P phase macro
 
-The three columns take 3 × 33.25 = 99.75 um of the 246.24 um core width. The first two columns
+The three columns take 3 × 33.25 = 99.75 um of the 247.32 um core width. The first two columns
 pair their pin edges across channel A, and the third column is a single macro whose pin edge
-faces channel B of its own. The free width of 146.49 um is shared in proportion to the pin
-edges that each channel serves, so channel A is 97.66 um wide and channel B 48.83 um. The
+faces channel B of its own. The free width of 147.57 um is shared in proportion to the pin
+edges that each channel serves, so channel A is 98.38 um wide and channel B 49.19 um. The
 back edges of C1 and P0 face channel B, and those of C0, X0, C2 and P1 lie on the core edges.
-The spine between the tiers is 192.24 − 2 × 84 = 24.24 um high.
+Each tier stands on the M4 track next to its core edge, 18 nm inside it, because the macro
+pins lie on the M4 tracks (48 nm pitch) only when the macro's origin does. The spine between
+the tiers is 191.7 − 2 × 84 − 2 × 0.018 = 23.66 um high.
 
 The spine carries both cascade buses in a straight line. The W registers stand at the west
 pins, the M registers and the merge in the middle of the die and the E registers at the east
@@ -550,7 +554,8 @@ Power grid
 M7, M8 and M9 keep the SoC pitch of 10.8 um counted from the die origin, with VDD centred
 2.7 um and VSS 8.1 um into each pitch. Because the die width is a multiple of 10.8 um, the
 straps line up in all abutted instances and the M8 straps of neighbours join. There are
-23 VDD and 23 VSS straps on M9 and 18 of each on M8.
+23 VDD and 23 VSS straps on M9, and 18 VDD and 17 VSS straps on M8, because a VSS strap at
+191.7 um would cross the north die edge.
 
 Static IR drop is at most 2% per rail within the block (14 mV at 0.7 V), measured from the M9
 straps. The drop of the SoC grid is the SoC's budget. The load is taken as 3 mW per SRAM
@@ -622,11 +627,42 @@ give 410 to 430 ps. The tree is therefore built from LVT or SLVT buffers and gat
 from the pin at the middle of the north edge, with gates only where the clock stops for long.
 
 The port registers (W, E, the reset registers and the APB registers in the ``pclk`` domain)
-have their clock within 20 ps of the mean arrival at the port registers. The SRAM clock pins
-hang on the tree about 50 ps early, so that the macros' 50 ps input hold is met by the
-clock-to-output of the launching flop (hold slack about clock-to-output − 10 ps) and not by
-hold buffers on the 1,596 SRAM inputs (266 on each of the six macros). Skew is measured over
+have their clock within 20 ps of the mean arrival at the port registers. Skew is measured over
 flip-flops, and the SRAM offset is reported beside it.
+
+The SRAM clock pins hang on the tree ahead of the flops, because the macros need 50 ps of
+input hold on 1,596 inputs (266 on each of the six macros), while their read path has time to
+spare. The tree aims each macro pin at 50 ps ahead of the flops' mean, and the hold repair
+buffers whatever input the offset leaves short. An earlier macro clock helps the input hold
+at FF and costs the setup into the macro at SS, so these two paths set the offset. The run
+record "Outline at 248.4 by 192.24 um" measured them on the routed layout.
+
+.. list-table:: SRAM clock offset and the paths that bind it
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - macro clock pins ahead of the flops' mean
+     - 23.7 to 69.7 ps
+     - 7.5 to 42.8 ps
+   * - worst input hold slack (register to SRAM input)
+     - +124.5 ps
+     - +26.3 ps
+   * - worst input setup slack (register to SRAM input)
+     - +208.4 ps
+     - +680.5 ps
+   * - worst read setup slack (SRAM output to word register)
+     - +866.3 ps
+     - +900.2 ps
+
+The coefficient macros at the west and east ends (C0 and C2) lie farthest from the macros'
+clock gate, and the chains of three buffers that the tree builds to them arrive only 20 to
+28 ps ahead at SS, where the others reach 54 to 78 ps. The input hold at FF is the
+binding figure and is met with 26 ps to spare, and the setup into the macros at SS would
+allow an offset about 200 ps larger, so the plan of 50 ps is kept as the tree's aim and not
+as a bound.
 
 Seam hold
 ---------
