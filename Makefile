@@ -68,6 +68,23 @@ rtl-lint:
 sim:
 	tests/run_bench.sh
 
+# The bench fails a run in which pclk never moves against clk. The case runs the workload with
+# pclk at its default period and at exactly eight clk periods, and passes only when the first
+# run passes and the second fails on that check.
+.PHONY: bench-sweep-case
+
+SWEEP_CASE_DIR ?= build/own_checks/bench_sweep_case
+
+bench-sweep-case:
+	@dir=$(SWEEP_CASE_DIR); mkdir -p $$dir; \
+	$(call SIM_RUN,tb/bench.f,vechta_eq_tb,+test=workload +period_ns=1.25) > $$dir/swept.log 2>&1; swept=$$?; \
+	$(call SIM_RUN,tb/bench.f,vechta_eq_tb,+test=workload +pclk_ns=10.0 +period_ns=1.25) > $$dir/fixed.log 2>&1; fixed=$$?; \
+	grep -h -E '^(pclk|BENCH)' $$dir/swept.log $$dir/fixed.log; \
+	if [ $$swept -eq 0 ] && grep -q '^BENCH PASS' $$dir/swept.log && [ $$fixed -ne 0 ] \
+	  && grep -q '^BENCH FAIL pclk phase not swept' $$dir/fixed.log; then \
+	  echo "PASS bench-sweep-case: the bench fails with pclk at exactly 10 ns"; \
+	else echo "FAIL bench-sweep-case: the bench does not fail on its sweep check with pclk at exactly 10 ns, see $$dir"; exit 1; fi
+
 # synthesis
 
 SYNTH_INPUTS := $(RTL) design.json tools/synth.tcl $(SDC_FILE) /opt/signoff/sdc.tcl

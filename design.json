@@ -40,7 +40,7 @@
       "+test=converge_two_path",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_apb +period_ns=2.5",
+      "+test=reset_apb +period_ns=2.5 +pclk_ratio=4",
       "+test=single_slot",
       "+test=slot_writes",
       "+test=overrun",

@@ -645,23 +645,23 @@ record "Outline at 248.4 by 192.24 um" measured them on the routed layout.
      - SS
      - FF
    * - macro clock pins ahead of the flops' mean
-     - 23.7 to 69.7 ps
-     - 7.5 to 42.8 ps
+     - 21.5 to 69.2 ps
+     - 5.4 to 42.2 ps
    * - worst input hold slack (register to SRAM input)
-     - +124.5 ps
-     - +26.3 ps
+     - +126.1 ps
+     - +25.1 ps
    * - worst input setup slack (register to SRAM input)
-     - +208.4 ps
-     - +680.5 ps
+     - +274.8 ps
+     - +688.9 ps
    * - worst read setup slack (SRAM output to word register)
-     - +866.3 ps
-     - +900.2 ps
+     - +863.6 ps
+     - +900.1 ps
 
 The coefficient macros at the west and east ends (C0 and C2) lie farthest from the macros'
-clock gate, and the chains of three buffers that the tree builds to them arrive only 20 to
-28 ps ahead at SS, where the others reach 54 to 78 ps. The input hold at FF is the
-binding figure and is met with 26 ps to spare, and the setup into the macros at SS would
-allow an offset about 200 ps larger, so the plan of 50 ps is kept as the tree's aim and not
+clock gate, and the chains of three buffers that the tree builds to them arrive only about
+20 ps ahead at SS, where the others reach 53 to 75 ps. The input hold at FF is the binding
+figure and is met with 25 ps to spare, and the setup into the macros at SS would allow an
+offset about 270 ps larger, so the plan of 50 ps is kept as the tree's aim and not
 as a bound.
 
 Seam hold
@@ -717,6 +717,12 @@ run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the re
 testbench is built for FF_LANES = 1, the whole set runs in under 40 seconds, and sign-off runs
 it on the RTL and on the netlists.
 
+``pclk`` runs at 10.05 ns, within 1% of its 10 ns target, so its edges move 50 ps a cycle
+against the 1.25 ns ``clk`` and meet the crossings at every phase. Each run that uses this
+period counts its rising ``pclk`` edges in eighths of the ``clk`` period and fails if an eighth
+stays empty (``make bench-sweep-case`` shows the check failing with ``pclk`` at exactly 10 ns).
+``+pclk_ratio=N`` locks ``pclk`` to N core periods for a test that needs one phase.
+
 .. list-table:: Testbench runs
    :header-rows: 1
    :widths: 28 72
@@ -738,9 +744,9 @@ it on the RTL and on the netlists.
    * - ``+test=reset_apb``
      - APB reset in mid-traffic, an APB reset that cuts an access, per-slot writes cut at
        several frame phases and followed at once by a write or a read, an access in the first
-       cycle after the reset ends. It runs a second time with ``+period_ns=2.5`` (``pclk`` at
-       four core periods), where the access after a cut per-slot write reaches the core
-       while the cut write still waits
+       cycle after the reset ends. It runs a second time with ``+period_ns=2.5
+       +pclk_ratio=4`` (``pclk`` locked to four core periods), where the access after a cut
+       per-slot write reaches the core while the cut write still waits
    * - ``+test=single_slot``
      - one enabled slot, sparse traffic
    * - ``+test=slot_writes``

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 binary=$build/obj/Vvechta_eq_tb
 runs=(
   "+test=workload"
@@ -10,8 +10,9 @@ runs=(
   "+test=converge_two_path"
   "+test=reset_core"
   "+test=reset_apb"
-  # at 4:1 the access after a cut per-slot write reaches the core while the cut write still waits
-  "+test=reset_apb +period_ns=2.5"
+  # at 4:1 the access after a cut per-slot write reaches the core while the cut write still
+  # waits, and pclk is locked to exactly four clk periods for it
+  "+test=reset_apb +period_ns=2.5 +pclk_ratio=4"
   "+test=single_slot"
   "+test=slot_writes"
   "+test=overrun"
