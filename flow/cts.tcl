@@ -243,6 +243,18 @@ foreach port [$block getBTerms] {
   }
 }
 puts "ports buffered: [llength $buffered] $buffered"
+
+# Later repairs may take a port buffer out or hang logic on the port's own net (penable met
+# an AND gate directly after one build), so the nets at the ports are left as they stand.
+set port_nets {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && [$port getSigType] ni {POWER GROUND} && [$port getName] ni $clock_ports} {
+    lappend port_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $port_nets
+puts "port nets held: [llength $port_nets]"
 detailed_placement
 estimate_parasitics -placement
 
