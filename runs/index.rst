@@ -119,3 +119,63 @@ Hold is not analyzed before the clock tree. Area is the core area and its utiliz
      - 0
      - 0 judged
      - 46,922 um², 53.5%
+   * - Outline without north and south insets (`Outline at 248.4 by 192.24 um`)
+     - aad0b6e
+     - 1
+     - flow to GDS; sign-off layout and timing checks passed as far as run; GDS 23 nm past the die
+     - +64.4 (flow)
+     - 0
+     - +8.7 (FF, flow)
+     - 1
+     - 0 (router)
+     - 47,337 um², 53.33%
+   * - Hold margin 20 ps (same record)
+     - aad0b6e + flow change
+     - 1
+     - flow to GDS, not kept
+     - +90.6 (flow)
+     - 0
+     - +12.4 (FF, flow)
+     - 3
+     - 0 (router)
+     - 47,337 um², 53.77%
+   * - Hold margin 20 ps, hold cells freed (same record)
+     - aad0b6e + flow change
+     - 1
+     - flow to GDS, not kept
+     - +42.5 (flow)
+     - 0
+     - +14.5 (FF, flow)
+     - 1
+     - 0 (router)
+     - 47,337 um², 53.60%
+   * - Hold margin 15 ps on global routes (same record)
+     - aad0b6e + flow change
+     - 1
+     - flow to GDS, not kept
+     - +22.2 (flow)
+     - 0
+     - +9.9 (FF, flow)
+     - not read
+     - 0 (router)
+     - 47,337 um², 53.23%
+   * - Insets of one row and 0.54 um (same record)
+     - 6dbfe0d
+     - 1
+     - sign-off layout and timing checks, electrical failed (penable without port buffer)
+     - +26.6 (flow)
+     - 0
+     - +8.5 (FF, flow)
+     - 2
+     - 0 (router)
+     - 47,411 um², 53.24%
+   * - Port nets held (same record)
+     - b4916b5
+     - 1
+     - sign-off layout and timing checks passed; DRC in a run of its own
+     - +61.2
+     - 0
+     - +7.3 (FF)
+     - 2
+     - 0 (router)
+     - 47,411 um², 53.12%
