@@ -15,7 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M7 to M9 keep the SoC pitch of 10.8 um counted from the die origin, VDD centred at 2.7 um
-# and VSS at 8.1 um in each pitch, so that abutted copies and the SoC grid line up.
+# and VSS at 8.1 um in each pitch, so that abutted copies and the SoC grid line up. The M8 and
+# M9 straps, the block's supply pins, run to the die edges.
 # pdngen counts offsets from the core edge to the strap's centre.
 set soc_pitch 10.8
 set top_width 1.6
@@ -34,7 +35,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $soc_pitch \
 add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $soc_pitch \
   -offset [soc_offset $core_y0] -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $soc_pitch \
-  -offset [soc_offset $core_x0]
+  -offset [soc_offset $core_x0] -extend_to_boundary
 
 # The cut pitches keep pdngen's via arrays inside the deck's V6 and V8 spacing.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -68,23 +68,23 @@ if {$mode ne "func" || $corner ne "SS"} {
 }
 
 # abstract
-# The database gives the supply pins only stubs of their M8 straps at the east and west edges.
-# Each pin takes its net's whole straps on M8, as on M9, because the obstructions above M7 are
-# taken out below.
+# The database gives the supply pins stubs at the die edges beside their straps. Each pin takes
+# its net's whole straps on M8 and M9 instead, because the obstructions above M7 are taken out
+# below.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set strap_layer [$tech findLayer M8]
+set strap_layers [list [$tech findLayer M8] [$tech findLayer M9]]
 foreach net {VDD VSS} {
   set bpin [lindex [[$block findBTerm $net] getBPins] 0]
   foreach box [$bpin getBoxes] {
-    if {[$box getTechLayer] eq $strap_layer} {
+    if {[$box getTechLayer] in $strap_layers} {
       odb::dbBox_destroy $box
     }
   }
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [$wire getTechLayer] eq $strap_layer} {
-        odb::dbBox_create $bpin $strap_layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      if {![$wire isVia] && [$wire getTechLayer] in $strap_layers} {
+        odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
       }
     }
   }
