@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE := constraints/$(DESIGN).sdc
 CONFIG := signoff/$(DESIGN).toml
-export BUILD_DIR PLATFORM_DIR SDC_FILE
+export BUILD_DIR PLATFORM_DIR SDC_FILE FLOW_HOME
 
 include tools/tools.mk
 
