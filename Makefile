@@ -85,6 +85,50 @@ bench-sweep-case:
 	  echo "PASS bench-sweep-case: the bench fails with pclk at exactly 10 ns"; \
 	else echo "FAIL bench-sweep-case: the bench does not fail on its sweep check with pclk at exactly 10 ns, see $$dir"; exit 1; fi
 
+# Survivor 4 of the mutant check against the RTL, by the proof in tests/mutant_proof. The tasks
+# run one after another, from the repository root with their inputs and results in
+# MUTANT_PROOF_DIR, which the .sby files name. The proofs and the sanity runs must pass, and the
+# lemma with the tap input left open and the unit on the bad copy must each end in a
+# counterexample.
+.PHONY: mutant-proof
+
+MUTANT_PROOF_DIR := build/mutant_proof
+MUTANT_PROOF_TASKS := lane:forward:PASS lane:feedback:PASS lane_open::FAIL \
+	unit:prove:PASS unit:good:PASS unit:cover:PASS unit:bad:FAIL
+
+mutant-proof:
+	@dir=$(MUTANT_PROOF_DIR); rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	for store in mutant:coef_store_mutant4 toggle:coef_store_toggle_between; do \
+	  copy=eq_coef_store_$${store%%:*}.sv; cp rtl/eq_coef_store.sv $$dir/$$copy; \
+	  patch -s -F 0 -d $$dir $$copy < tests/cases/$${store#*:}.patch >> $$dir/patch.log 2>&1 \
+	    || { echo "FAIL tests/cases/$${store#*:}.patch does not apply, see $$dir/patch.log"; failed=1; }; \
+	done; \
+	for model in 0 1 0_open; do \
+	  open=$$( [ $$model = 0_open ] && echo '-D OPEN_TAP' ); \
+	  { yosys -q -p "read_slang --top lane_pair $$open -G FEEDBACK=$${model%_open} rtl/eq_pkg.sv rtl/eq_lane.sv \
+	      tests/mutant_proof/lane_pair.sv; prep -top lane_pair; memory_map; opt -fast; write_json $$dir/lane_$$model.json" \
+	    && python3 tests/mutant_proof/abstract_mul.py $$dir/lane_$$model.json $$dir/lane_$${model}_abstract.json lane_pair; } \
+	    >> $$dir/lane_models.log 2>&1 || { echo "FAIL lane model $$model, see $$dir/lane_models.log"; failed=1; }; \
+	done; \
+	for task in $(MUTANT_PROOF_TASKS); do \
+	  IFS=: read -r file name want <<< "$$task"; \
+	  work=$$file$${name:+_$$name}; label="$$file$${name:+ $$name}"; start=$$SECONDS; \
+	  sby -f -j 2 -d $$dir/$$work tests/mutant_proof/$$file.sby $$name > $$dir/$$work.log 2>&1; code=$$?; \
+	  seconds=$$((SECONDS - start)); \
+	  status=$$(cut -d' ' -f1 $$dir/$$work/status 2>/dev/null); \
+	  result=$$(grep -o 'DONE (.*)' $$dir/$$work.log | tail -n 1); \
+	  trace=$$(sed -n 's/.*failed assertion .* at \([^ ]*\)\(.*\)/counterexample at \1\2/p' $$dir/$$work.log | head -n 1); \
+	  if [ $$want = PASS ] && [ $$code -eq 0 ] && [ "$$status" = PASS ]; then \
+	    echo "PASS $$label, $$seconds s: $$result"; \
+	  elif [ $$want = FAIL ] && [ $$code -eq 2 ] && [ "$$status" = FAIL ] && [ -n "$$trace" ]; then \
+	    echo "PASS $$label, $$seconds s: $$result as required, $$trace"; \
+	  else \
+	    echo "FAIL $$label, $$seconds s: $${result:-no result, exit $$code}, $$want required, see $$dir/$$work.log"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS mutant-proof"; else echo "FAIL mutant-proof"; fi; \
+	exit $$failed
+
 # synthesis
 
 SYNTH_INPUTS := $(RTL) design.json tools/synth.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
