@@ -3,70 +3,342 @@ Integration notes
 =================
 
 The SoC uses four instances of ``vechta_eq``, one per antenna, abutted from west to east in
-one row. The sample bus enters the westernmost instance from the channelizer and the result
+one row. The sample bus enters the westernmost instance from the channelizer, and the result
 bus leaves the easternmost instance to the combiner. Between instances the buses connect by
-abutment, without routing or logic. Each instance is configured through a separate APB select
+abutment, without routing or logic. Each instance is configured through its own APB select
 and takes its antenna number from CTRL.antenna.
+
+Each bus passes three registers in every instance (W at the west pins, M in the middle, E at
+the east pins), so a word crosses the array in 12 cycles. The pass-through runs on all bits
+while an instance is in reset, so resetting one instance does not interrupt the others. The
+westernmost instance's ``west_res`` must carry words with bit 33 low unless results are
+inserted further west. Each instance inserts its results only into invalid words and gives
+at most one result per 16 cycles on average, so the eastern end of the result bus carries at
+most one result per 4 cycles on average.
+
+The build figures in these notes are those of the release build (run record "Release 1.0",
+built from commit fa53a51).
 
 Abutment
 ========
 
-Each ``east_smp[i]`` and ``east_res[i]`` pin lies at the same offset from the south die edge,
-on the same layer and with the same width as its partner ``west_smp[i]`` or ``west_res[i]``.
-The sample bus uses M4 and the result bus M6, both in the band between the two macro tiers.
-The die width is a multiple of 10.8 um, so the instances can be placed at any position of the
-SoC grid and still meet pin to pin. The pin table lists all pairs.
+Outline and core insets
+-----------------------
 
-The routes from the channelizer to the first instance and from the last instance to the
-combiner may take 810 ps of the 1.25 ns cycle, counted from the clock at the block's port
-registers. The westernmost instance's ``west_res`` should carry words with bit 33 low unless
-results are inserted further west. Each instance inserts its results only into invalid words,
-so the eastern end of the result bus carries at most one result per 4 cycles on average
-from four instances.
+The die is 248.4 um wide (23 pitches of the SoC grid of 10.8 um) and 192.24 um high. Each
+core inset is set by what its edge needs (Vechta-EQ specification, section "Outline").
 
-The pass-through takes three cycles on all bits in each instance, so a word crosses the
-array in 12 cycles. It runs while an instance is in reset, so resetting one instance does not
-interrupt the others.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
 
-Power
+   * - Edge
+     - Inset
+     - Consequence at the edge
+   * - north, south
+     - 0.27 um
+     - One row. The outer rows' rails and cell layers, which reach 23 nm past a row, stay
+       inside the die, and the macro tiers stand 18 nm inside the core edge.
+   * - west, east
+     - 0.54 um
+     - The rows end 0.54 um inside the edge, clear of the 0.48 um cascade pins, so 1.08 um
+       lie between the rows of two abutted instances.
+
+Each instance is placed with its origin on a point of the SoC grid. Because the die width is a
+whole number of pitches, the origin of the next instance to the east then falls on the grid
+as well, and the straps and pins of neighbours meet.
+
+Supply straps
+-------------
+
+The block's supply pins are its M8 and M9 straps. M7, M8 and M9 keep the SoC pitch of 10.8 um
+counted from the die origin, with VDD centred 2.7 um and VSS 8.1 um into each pitch. A strap
+stands at every such position where its whole width lies inside the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 22 30
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Centres from the die origin
+     - Extent
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - VDD 2.7 + 10.8·n um, VSS 8.1 + 10.8·n um, in x
+     - over the core, joining M6 to M8
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+     - VDD 2.7 + 10.8·n um, VSS 8.1 + 10.8·n um, in y
+     - to the west and east die edges, where they join the neighbours' M8 straps
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10.8 um
+     - VDD 2.7 + 10.8·n um, VSS 8.1 + 10.8·n um, in x
+     - from the south to the north die edge, where they meet the SoC's M9 straps
+
+The SoC grid must keep the same pitch and offsets over the array.
+
+Rows and rails
+--------------
+
+The rows are 0.27 um high (site ``asap7sc7p5t``), 710 of them from 0.27 um to 191.97 um. The
+M1 and M2 rails are 0.018 um wide and follow the rows, and they end with the rows 0.54 um
+inside the west and east edges. Every shape of the block lies inside the die, so a neighbour
+may abut any edge.
+
+Pins
+----
+
+The cascade pins stand in the spine between the two macro tiers (y = 84.288 to 107.952 um). Each
+``east_smp[i]`` and ``east_res[i]`` pin lies at the same offset from the south die edge, on the
+same layer and with the same width as its partner ``west_smp[i]`` or ``west_res[i]``, so the
+pins of abutted instances meet at the seam. The positions below are pin centres in um from
+the die origin.
+
+.. list-table:: Cascade pins
+   :header-rows: 1
+   :widths: 24 10 14 12 40
+
+   * - Pins
+     - Layer
+     - Width
+     - Depth
+     - Centre y, bit b = 0 to 33
+   * - ``west_smp[b]``, ``east_smp[b]``
+     - M4
+     - 0.024 um
+     - 0.48 um
+     - 86.604 + 0.576·b
+   * - ``west_res[b]``, ``east_res[b]``
+     - M6
+     - 0.032 um
+     - 0.48 um
+     - 86.608 + 0.576·b
+
+All other signal pins are on M5 at the north edge, 0.024 um wide and 0.48 um deep, on the M5
+track grid. No pin is placed on the south edge.
+
+.. list-table:: North-edge pins
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Pins
+     - Order from west to east
+     - Centre x
+   * - ``clk``
+     -
+     - 124.188
+   * - ``rst_n``
+     -
+     - 126.108
+   * - APB (84 pins)
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[0]`` to
+       ``paddr[11]``, ``pwdata[0]`` to ``pwdata[31]``, ``prdata[0]`` to ``prdata[31]``,
+       ``pready``, ``pslverr``, ``irq``
+     - 63.036 to 102.924 at a pitch of 0.48 (rounded to the M5 track)
+   * - scan (33 pins)
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i = 0 to 15
+     - 174.636 to 205.356 at a pitch of 0.96
+
+The pin table of the hand-off lists every pin and supply shape as written in the abstract,
+and ``make lef-check`` checks the abstract against it.
+
+Routing over the block
+----------------------
+
+Signals inside the block are routed on M2 to M7, and M8 and M9 carry only the supply straps.
+The abstract has obstructions only up to M7, so the top can route over the block on M8 and M9
+between the straps.
+
+Clock
 =====
 
-The block's supply pins are its M9 straps, 1.6 um wide at a pitch of 10.8 um counted from the
-die origin, with VDD centred 2.7 um and VSS 8.1 um into each pitch. The M8 straps have the
-same pitch and widths, run to the east and west die edges and join those of the neighbours.
-The SoC grid must keep the same pitch and offsets over the array. The block keeps its static
-IR drop to 2% per rail from its M9 straps, with 3 mW for each of its SRAMs, and the drop of
-the SoC grid above the block is the SoC's budget, because the two add.
+``clk`` (800 MHz) enters at the middle of the north edge and drives the block's own tree on
+M5 to M7. Its insertion delay must be at most 350 ps and its skew over the flops at most
+80 ps. The port budgets count from the mean arrival of ``clk`` at the block's flops, and the
+port registers (W, E and the reset registers) have their clock within 20 ps of that mean.
+``pclk`` (100 MHz) is asynchronous to ``clk`` and clocks only the APB slave, whose budgets count
+in the same way from the mean arrival of ``pclk``. Neither clock is divided or generated inside
+the block.
 
-Clocking
-========
+The chip's clock tree balances the array by driving each instance's ``clk`` pin earlier by the
+block's mean insertion delay, so that the port registers of all four instances and the chip's
+registers at the ends of the array see one edge. The arcs of the Liberty views include the
+block's tree.
 
-``clk`` (800 MHz) enters at the middle of the north edge. Its insertion delay is at most
-350 ps and its skew at most 80 ps, and the figures of the build are in the Liberty views and
-in runs/. The chip's clock tree balances the array by driving each instance's ``clk`` pin
-earlier by the block's insertion delay, so that the port registers of all instances and the
-chip's registers at the ends of the array see one edge. Inside each instance the port
-registers have their clock within 20 ps of their mean arrival, which keeps hold at the seams
-with minimum external delays of zero. Two abutted copies are timed flat at SS and FF.
+The SRAM clock pins hang on the tree ahead of the flops, with an aim of 50 ps ahead of the
+flops' mean, to meet the macros' input hold (Vechta-EQ specification, section "Clock tree").
+The offset is internal to the block and needs no action from the chip.
 
-``pclk`` (100 MHz) is asynchronous to ``clk`` and clocks only the APB slave. Its period must
-stay within the range that the interface specification gives in its section "Core reset".
-Neither clock is divided or generated inside the block. In scan shift both clocks run at 100
-MHz with ``scan_en`` high, and ``scan_en`` must be low in operation.
+.. list-table:: Clock figures of the release build
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-Reset sequencing
-================
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - ``clk`` insertion delay over the flops, lowest to highest, and mean
+     - 350 ps
+     - 219.1 to 233.7 ps, mean 227.5 ps
+     - 140.3 to 149.4 ps, mean 145.5 ps
+   * - ``clk`` skew over the flops
+     - 80 ps
+     - 14.6 ps
+     - 9.0 ps
+   * - port registers, worst offset from the mean
+     - 20 ps
+     - 8.1 ps
+     - 5.2 ps
+   * - SRAM clock pins ahead of the flops' mean
+     - aim 50 ps
+     - 21.7 to 69.9 ps
+     - 5.5 to 42.6 ps
+   * - ``pclk`` mean insertion delay
+     -
+     - 74.7 ps
+     - 44.8 ps
 
-``rst_n`` is synchronous to ``clk`` (600 ps input delay) and ``presetn`` is synchronous to
-``pclk``. Both must be asserted with their clocks running, because no flop has an asynchronous
-reset. The core enters reset two cycles after ``rst_n`` is sampled low. After ``rst_n`` rises
-the block initializes its memories and is ready 257 cycles after the first edge that samples
-it high. Until then no sample is captured and any APB access ends with PSLVERR, so software
-either waits that long or retries on PSLVERR.
+Port budgets
+============
 
-After the core reset CTRL.enable is 0. The usual order is to program CTRL.antenna, STEP, REF,
-LEVEL and the SLOT_CFG words that differ from delay 1 and enable 1, and then to set
-CTRL.enable. The instances can be reset in any order and independently of ``presetn``.
+Every port delay counts from the mean clock arrival at the block's registers of the clock
+named. Every minimum delay outside the block is zero. An input must therefore not change
+before the clock edge at the block's registers, and a register of the top that captures an
+output must accept a change at that edge. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving
+each input and 10 fF on each output. Inside the block 35 ps of setup and 10 ps of hold
+uncertainty apply.
+
+.. list-table:: Budgets outside the block, functional mode
+   :header-rows: 1
+   :widths: 30 10 18 42
+
+   * - Ports
+     - Clock
+     - Maximum delay outside
+     - What the top must meet
+   * - ``west_smp``, ``west_res`` of the westernmost instance
+     - ``clk``
+     - 810 ps input
+     - The channelizer's clock-to-output and the route to the pins take at most 810 ps of
+       the 1.25 ns cycle.
+   * - ``east_smp``, ``east_res`` of the easternmost instance
+     - ``clk``
+     - 810 ps output
+     - The route to the combiner and its register's setup take at most 810 ps.
+   * - cascade pins between instances
+     - ``clk``
+     - none
+     - The pins meet by abutment, and no route, buffer or logic may be inserted.
+   * - ``rst_n``
+     - ``clk``
+     - 600 ps input
+     - The reset source's clock-to-output and route take at most 600 ps.
+   * - ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - ``pclk``
+     - 4.5 ns input
+     - The bridge's paths into the block take at most 4.5 ns of the 10 ns cycle.
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - ``pclk``
+     - 4.5 ns output
+     - The paths from the block to the bridge's registers take at most 4.5 ns.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 40% of the period
+     - In the functional mode ``scan_en`` is held low.
+
+In the shift mode both clocks have a period of 10 ns, and every port has a budget of 40% of
+it (4 ns) outside the block, on the clock of its functional budget.
+
+At a seam, instance A's E register drives instance B's W register without logic. The block's
+own hold check at its west pins, with a minimum input delay of zero from the mean arrival,
+covers the seam as long as both instances see the same edge at their port registers. Two
+abutted copies timed flat give a seam hold slack of +45.2 ps at FF and a seam setup
+slack of +907.9 ps at SS (``make seam-timing``). Any skew that the chip's tree leaves
+between the ``clk`` pins of neighbouring instances, after balancing, comes off these slacks.
+
+Resets
+======
+
+Both resets are synchronous and active low, and no flop of the block has an asynchronous
+reset. Each must be asserted with its clock running. The two are independent, and the
+instances can be reset in any order. In the table, edge a is the first ``clk`` edge that
+samples ``rst_n`` low and edge b the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * -
+     - ``rst_n``
+     - ``presetn``
+   * - clock
+     - ``clk``
+     - ``pclk``
+   * - logic reset
+     - the core, while the cascade's W, M and E registers run on
+     - the APB slave (``eq_apb``)
+   * - shortest assertion
+     - one ``clk`` edge that samples it low
+     - one ``pclk`` edge that samples it low
+   * - in reset
+     - from edge a + 2 up to and including edge b + 1
+     - while it is sampled low
+   * - ready
+     - from edge b + 257
+     - in the first ``pclk`` cycle after it rises
+
+Power-up
+--------
+
+At power-up both resets are applied in this order:
+
+#. Start ``clk`` and ``pclk``.
+#. Assert ``rst_n`` and ``presetn``. ``pready`` and ``pslverr`` are known once ``presetn`` has
+   been sampled low, and ``irq`` once both resets have been applied.
+#. Release both, in either order.
+#. Wait until the core is ready, or retry an access that ends with PSLVERR. Until the core
+   is ready no sample is captured and every APB access ends with PSLVERR.
+#. Program CTRL.antenna, STEP, REF, LEVEL and the SLOT_CFG words that differ from delay 1 and
+   enable 1, and then set CTRL.enable, which is 0 after the core reset.
+
+The valid bits of the east buses are known three cycles after those of the west buses.
+
+Core reset alone
+----------------
+
+``rst_n`` alone returns the registers to their reset values, so CTRL.enable is 0 and nothing is
+captured. It empties the input and result FIFOs without counting what they held, stops an echo
+search without a result or interrupt, and clears the core's side of the APB handshake.
+``irq`` falls within three ``pclk`` cycles. The W, M and E registers keep running, so the
+neighbours' traffic passes, and no local result is inserted. After the release the core writes
+every address of its SRAMs with its initial values (256 cycles) and is then ready.
+
+An APB access in progress when the core enters reset ends exactly once, either with the
+answer that the core had given or with PSLVERR after the reset. The reset and the
+initialization undo any effect of the access. Requests wait for 64 ``clk`` cycles after the
+reset ends, which limits the ``pclk`` period to between about 3 and 30 ``clk`` periods
+(Vechta-EQ interface specification, section "Core reset").
+
+APB reset alone
+---------------
+
+``presetn`` alone clears the APB slave. ``pready``, ``pslverr``, ``irq`` and ``prdata`` are 0 while
+it is low, and no transfer completes. The core keeps its configuration, its traffic, its echo
+search and its counters. A transfer cut by ``presetn`` gets no response, and the core performs
+it only if its request had reached the core. After the release ``irq`` follows the core again
+within three ``pclk`` cycles, and the first transfer may see extra wait states.
+
+Operation after reset
+---------------------
 
 LEVEL should lie above the channel's noise floor and below the weakest station that is to be
 equalized. A slot whose input stays below it holds its taps and gives a zero output. When a
@@ -77,50 +349,224 @@ on.
 APB
 ===
 
-Each instance decodes a 4 KiB window (``paddr`` of 12 bits, word aligned) and needs a separate
-``psel``. Every transfer has wait states, and their number varies (interface specification,
-section "APB transfers"), so the bridge must not time out. PSLVERR marks an access that had no
-effect, and the interface specification lists all cases. ``irq`` is an active-high level in the
-``pclk`` domain and is cleared by writing 1 to IRQ_STATUS.
-
-Hand-off
-========
-
-``make handoff`` builds the views below from the routed database of one clean build. The
-figures quoted with them (area, timing, insertion delay, power, cell and flop counts) are
-taken from the run records in runs/. Figures that rest on the SRAM's typical-only timing view
-are estimates.
-
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - View
-     - Contents
-   * - GDS
-     - layout of the macro, with the SRAM and standard-cell layouts merged
-   * - LEF
-     - abstract with outline, pins, supply straps on M8 and M9, and obstructions
-   * - Liberty
-     - timing models at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C, checked against
-       the routed macro to 10 ps on port setup, hold and clock-to-output
-   * - netlist
-     - routed gate-level Verilog with the stitched scan chains
-   * - SPEF
-     - parasitics of the routed macro
-   * - SDC
-     - constraints of the functional mode as the routed block was timed, with the port
-       budgets resolved against its clock tree
-   * - pin table
-     - each pin with edge, layer, position, width and depth, and the west and east pin pairs
-       (CSV and reStructuredText)
+   * - Item
+     - Value
+   * - protocol
+     - AMBA 3 APB with ``pready`` and ``pslverr``, without ``pstrb`` or ``pprot``
+   * - window
+     - 4 KiB per instance, ``paddr[11:0]`` a byte address, whole 32-bit words only
+   * - select
+     - one ``psel`` per instance
+   * - wait states
+     - four for a register access at the clock ratio of 8:1, up to about one frame period
+       (16 ``clk`` cycles) more for SLOT_CFG, and more during and after a reset
+   * - time-out
+     - none, the bridge must wait for ``pready``
+   * - error
+     - PSLVERR marks an access that had no effect, and a refused read returns 0
+   * - interrupt
+     - ``irq``, an active-high level from a ``pclk`` register, cleared by writing 1 to
+       IRQ_STATUS
+   * - unused inputs
+     - ``pwdata[31:14]`` is not read
+
+The register map, the wait states in detail and all cases of PSLVERR are given in the
+Vechta-EQ interface specification, sections "Register map", "APB transfers" and "PSLVERR".
+``irq`` follows a change of IRQ_STATUS or IRQ_ENABLE within three ``pclk`` cycles.
+
+Scan
+====
+
+All flops are scan flops, stitched into 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
+runs at 100 MHz on both clocks with ``scan_en`` high, which also holds the three clock gates
+open. ``scan_en`` must be low in operation. The capture cycle is not a timed mode.
+
+The chains are built by location after the first global placement. The flops are split by x
+into four columns of equal count, and each column by y into four bins of equal count. Each bin
+is walked from north to south in bands of 10.8 um, with the direction along x alternating from
+band to band. The chain lengths differ by at most one flop.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Chains
+     - Flops
+   * - 0 to 3
+     - westernmost column, bins from north to south
+   * - 4 to 7
+     - second column from the west
+   * - 8 to 11
+     - third column from the west
+   * - 12 to 15
+     - easternmost column
+   * - lengths
+     - 685 to 686 flops
+
+Every chain starts and ends on a ``clk`` flop. The ``pclk`` flops are gathered into one chain
+(chain 4), where they run in the middle between two lockup latches
+(``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``). Each latch is clocked by the launching flop's
+clock and is open while that clock is low, which holds the data still for half a shift period
+where the chain changes clock. The scan-shift check (``make scan-shift``) shifts a pattern
+through every chain with either clock 1 ns ahead of the other. No chain ends on the first
+stage of a synchronizer. The last flop of each chain drives ``scan_out[i]`` through a buffer.
+
+The ASAP7 scan flops give QN only, so the chains invert. A bit shifted in at ``scan_in[i]`` is
+inverted once at each flop it passes, and the lockup latches and output buffers do not
+invert.
+
+Power and IR drop
+=================
+
+The static IR drop within the block is limited to 2% per rail (14 mV at 0.7 V), measured from
+the M9 straps with 3 mW for each SRAM. The drop of the SoC grid down to the M9 straps adds to
+it and is the SoC's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Release build
+   * - static IR drop within the block, VDD and VSS
+     - 2%
+     - 0.72% (5.1 mV), the larger of the two rails
+
+Timing views and derates
+========================
+
+The block is timed in two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+   * - ``func``
+     - 1.25 ns
+     - 10 ns
+     - held low
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - held high in the constraints, free in the Liberty views
 
 The Liberty views are written from the routed netlist and its extracted parasitics, one
-corner a session, in the functional mode, with ideal input transitions and 10 fF on each
-output. Their setup and hold arcs include the block's derates of 0.95 early and 1.05 late,
-but their clock-to-output arcs are nominal. The top must therefore apply the same
-``set_timing_derate -early 0.95`` and ``-late 1.05`` to the block's cell, as the comparison
-does, or each clock-to-output is optimistic by 5% of its clock insertion and path delay. ``scan_en`` is held low and
-``pwdata[31:14]`` is not read, so neither has an arc, and no view of the scan-shift mode is
-written. No port path starts or ends at an SRAM, so the SRAM's typical-only view affects only
-the views' minimum period on ``clk``.
+corner a session, at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C, with ideal input
+transitions and 10 fF on each output. The shift views leave ``scan_en`` free, so it has setup
+and hold arcs at both clocks for the switch between shift and capture. In the functional
+views ``scan_en`` is held low and has no arc, and ``pwdata[31:14]`` has no arc in any view.
+
+The setup and hold arcs carry the block's derates of 0.95 early and 1.05 late on cell and net
+delays, and the clock-to-output arcs are written without them. The top applies the derates to
+the block's cell as follows.
+
+The top gives the block's cell the same derates as the block's own constraints, on its
+delays only, in every mode and corner::
+
+    set_timing_derate -cell_delay -early 0.95 [get_lib_cells */vechta_eq]
+    set_timing_derate -cell_delay -late 1.05 [get_lib_cells */vechta_eq]
+    set_timing_derate -cell_check -early 1.0 [get_lib_cells */vechta_eq]
+    set_timing_derate -cell_check -late 1.0 [get_lib_cells */vechta_eq]
+
+A derate on the block's library cell takes precedence over the top's global derates, so the
+top's own values for its cells and nets stay as they are. The top must not put an instance
+derate on the block, because it would replace these lines. ``make views-compare`` applies
+exactly these lines to each view, after a global derate of 0.90 and 1.10 that stands in for
+the top's own, and holds every port's setup, hold and clock-to-output within 10 ps of the
+routed netlist.
+
+SRAM timing view
+================
+
+The ``fakeram7_256x256`` macro has one Liberty view, at typical conditions, which is used at
+every corner. The block's constraints give the macro's delays a derate of 0.90 early and 1.10
+late, twice the block's own. The following rest on that view and are estimates until the
+macro has a view at each corner:
+
+* the setup and hold of the paths from the registers into the SRAMs, and of the read paths
+  from the SRAMs into the word registers,
+* the SRAM clock offset, which the tree tunes against those paths,
+* the hold buffers on the SRAM inputs.
+
+The Vechta-EQ specification, section "Clock tree", gives the slack of these paths. No port
+path starts or ends at an SRAM, so the port budgets, the seam timing and the port arcs of the
+Liberty views do not rest on the SRAM's view. The block must be timed again when the macro's
+corner views exist.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views below from the routed database of one build, collects them
+in the hand-off folder of the build (``build/vechta_eq/handoff``) with a file of SHA-256 sums,
+and fails if the view comparison or the abstract check fails. The other targets build or
+check their part alone, and only ``make handoff`` keeps the two check reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 16 42
+
+   * - View
+     - Files
+     - Target
+     - Contents
+   * - GDS
+     - ``vechta_eq.gds``
+     - ``make finish``
+     - layout of the macro, with the SRAM and standard-cell layouts merged
+   * - netlist
+     - ``vechta_eq.v``
+     - ``make finish``
+     - routed gate-level Verilog with the stitched scan chains, without tap, fill and decap
+       cells
+   * - SPEF
+     - ``vechta_eq.spef``
+     - ``make finish``
+     - parasitics of the routed macro, one file for every corner, because the kit has one set
+       of extraction rules
+   * - SDC, functional mode
+     - ``vechta_eq_func.sdc``
+     - ``make finish``
+     - constraints as the routed block was timed, with the port budgets resolved against its
+       clock tree
+   * - SDC, shift mode
+     - ``vechta_eq_shift.sdc``
+     - ``make views``
+     - the same for the shift mode
+   * - Liberty, functional mode
+     - ``vechta_eq_func_SS.lib``, ``vechta_eq_func_TT.lib``, ``vechta_eq_func_FF.lib``
+     - ``make views``
+     - timing models at SS, TT and FF
+   * - Liberty, shift mode
+     - ``vechta_eq_shift_SS.lib``, ``vechta_eq_shift_TT.lib``, ``vechta_eq_shift_FF.lib``
+     - ``make views``
+     - timing models at SS, TT and FF with ``scan_en`` free
+   * - LEF
+     - ``vechta_eq.lef``
+     - ``make views``
+     - abstract with outline, pins, VDD and VSS as their whole M8 and M9 straps, and
+       obstructions up to M7
+   * - pin table
+     - ``vechta_eq_pins.csv``, ``vechta_eq_pins.rst``
+     - ``make pin-table``
+     - each pin with edge, layer, position, width, depth and west or east partner, and each
+       supply shape
+   * - view comparison
+     - ``views_compare.txt``
+     - ``make views-compare``
+     - each Liberty view against the routed netlist at its corner and mode, port setup, hold
+       and clock-to-output within 10 ps
+   * - abstract check
+     - ``lef_check.txt``
+     - ``make lef-check``
+     - the abstract against the pin table (names, edge, layer, offset and width of each pin,
+       the west and east pairs), the supply straps on the grid of section "Abutment", and no
+       shape above M7 but the straps
