@@ -44,7 +44,7 @@ registers and the memory map are given in the Vechta-EQ interface specification.
    * - SRAM macros (``fakeram7_256x256``)
      - 6 as built (8 or 10 at FF_LANES = 2 or 3)
    * - Placed cells
-     - 51,337 before the clock tree and hold repair
+     - 51,216 placed and routed (run record "Release 1.0")
    * - Technology corners
      - SS 0.63 V 100 C (setup and hold), TT 0.7 V 25 C, FF 0.77 V 0 C (hold)
 

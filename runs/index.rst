@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner (SS, 0.63 V,
 100 C) unless the stage says otherwise; placement runs use ideal clocks and estimated wires.
-Hold is not analyzed before the clock tree. Area is the core area and its utilization
+Hold is not analyzed before the clock tree. Overflow is the global router's last count, which
+detailed routing cleared in every routed run. Area is the core area and its utilization
 (cells, taps and macros over the core).
 
 .. list-table::
@@ -178,4 +179,14 @@ Hold is not analyzed before the clock tree. Area is the core area and its utiliz
      - +7.3 (FF)
      - 2
      - 0 (router)
+     - 47,411 um², 53.12%
+   * - Release build (`Release 1.0`)
+     - fa53a51
+     - 1
+     - SIGNOFF PASS with --record and with --release, own checks passed, hand-off built
+     - +61.2
+     - 0
+     - +7.3 (FF)
+     - 2
+     - 0 judged
      - 47,411 um², 53.12%
