@@ -445,9 +445,10 @@ The first outline was built until this one replaced it. Its aspect of 1.26 lies 
 bound, and it is 1,026 um² over the die area. With the same insets, the die of 248.4 by 192.24
 um is 1.2 points over the utilization, and the next die at 1.3 is 2.3 points under it and
 3,708 um² over the die area. Taking the insets from what each edge needs brings the outline of
-248.4 by 192.24 um to 52.9%, and the routed layout reads 53.2% (run record "Outline at 248.4
-by 192.24 um"). A layout without the north and south insets was also built. It read 53.3%,
-but the rails, implants and metal of its outer rows reached 23 nm past the die.
+248.4 by 192.24 um to 52.9%, and the routed layout reads 53.1% (run record "Release 1.0").
+A layout without the north and south insets was also built. It read 53.3%, but the rails,
+implants and metal of its outer rows reached 23 nm past the die (run record "Outline at
+248.4 by 192.24 um").
 
 Tiers, channels and spine
 -------------------------
@@ -635,7 +636,7 @@ input hold on 1,596 inputs (266 on each of the six macros), while their read pat
 spare. The tree aims each macro pin at 50 ps ahead of the flops' mean, and the hold repair
 buffers whatever input the offset leaves short. An earlier macro clock helps the input hold
 at FF and costs the setup into the macro at SS, so these two paths set the offset. The run
-record "Outline at 248.4 by 192.24 um" measured them on the routed layout.
+records "Outline at 248.4 by 192.24 um" and "Release 1.0" measured them on the routed layout.
 
 .. list-table:: SRAM clock offset and the paths that bind it
    :header-rows: 1
@@ -645,23 +646,23 @@ record "Outline at 248.4 by 192.24 um" measured them on the routed layout.
      - SS
      - FF
    * - macro clock pins ahead of the flops' mean
-     - 21.5 to 69.2 ps
-     - 5.4 to 42.2 ps
+     - 21.7 to 69.9 ps
+     - 5.5 to 42.6 ps
    * - worst input hold slack (register to SRAM input)
-     - +126.1 ps
-     - +25.1 ps
+     - +123.8 ps
+     - +24.8 ps
    * - worst input setup slack (register to SRAM input)
-     - +274.8 ps
-     - +688.9 ps
+     - +264.4 ps
+     - +686.7 ps
    * - worst read setup slack (SRAM output to word register)
-     - +863.6 ps
-     - +900.1 ps
+     - +864.1 ps
+     - +899.3 ps
 
 The coefficient macros at the west and east ends (C0 and C2) lie farthest from the macros'
 clock gate, and the chains of three buffers that the tree builds to them arrive only about
 20 ps ahead at SS, where the others reach 53 to 75 ps. The input hold at FF is the binding
 figure and is met with 25 ps to spare, and the setup into the macros at SS would allow an
-offset about 270 ps larger, so the plan of 50 ps is kept as the tree's aim and not
+offset about 260 ps larger, so the plan of 50 ps is kept as the tree's aim and not
 as a bound.
 
 Seam hold
