@@ -180,6 +180,26 @@ detailed routing cleared in every routed run. Area is the core area and its util
      - 2
      - 0 (router)
      - 47,411 um², 53.12%
+   * - Swept pclk phase (`Swept pclk phase and mutant survivor 4`)
+     - 2d5975c
+     - 1
+     - testbench on the RTL and the sign-off's function checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Proof of mutant survivor 4 (same record)
+     - fa53a51
+     - 1
+     - proof on the RTL (make mutant-proof)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - Release build (`Release 1.0`)
      - fa53a51
      - 1
