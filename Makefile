@@ -55,8 +55,8 @@ define stage
 	fi
 endef
 
-.PHONY: all design-tools rtl-lint sim synth floorplan pdn place-global scan-stitch place check-place early \
-	check-floorplan check-floorplan-routed check-floorplan-case equiv ci signoff clean cts route finish final-image
+.PHONY: all design-tools rtl-lint sim synth floorplan pdn place-global scan-stitch spares place check-place early \
+	check-floorplan check-floorplan-routed check-floorplan-case equiv ci signoff clean cts route eco finish final-image check-spares check-spares-case eco-routes-case
 
 all: place
 
@@ -148,7 +148,8 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
 PDN_INPUTS := $(BUILD_DIR)/floorplan.odb flow/pdn.tcl
 PLACE_GLOBAL_INPUTS := $(BUILD_DIR)/pdn.odb flow/place_global.tcl $(LAYOUT_COMMON)
 SCAN_STITCH_INPUTS := $(BUILD_DIR)/place_global.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
-PLACE_INPUTS := $(BUILD_DIR)/scan_stitch.odb flow/place_detail.tcl $(LAYOUT_COMMON)
+SPARES_INPUTS := $(BUILD_DIR)/scan_stitch.odb flow/spares.tcl $(LAYOUT_COMMON)
+PLACE_INPUTS := $(BUILD_DIR)/spares.odb flow/place_detail.tcl $(LAYOUT_COMMON)
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp $(filter-out $(BUILD_DIR)/%,$(FLOORPLAN_INPUTS)) $(RULES)
 	$(call stage,$(FLOORPLAN_INPUTS),$(PNR) flow/floorplan.tcl,$(BUILD_DIR)/floorplan.odb,$(LOGS)/floorplan.log)
@@ -162,13 +163,17 @@ $(BUILD_DIR)/place_global.stamp: $(BUILD_DIR)/pdn.stamp $(filter-out $(BUILD_DIR
 $(BUILD_DIR)/scan_stitch.stamp: $(BUILD_DIR)/place_global.stamp $(filter-out $(BUILD_DIR)/%,$(SCAN_STITCH_INPUTS)) $(RULES)
 	$(call stage,$(SCAN_STITCH_INPUTS),$(PNR) flow/scan_stitch.tcl,$(BUILD_DIR)/scan_stitch.odb,$(LOGS)/scan_stitch.log)
 
-$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/scan_stitch.stamp $(filter-out $(BUILD_DIR)/%,$(PLACE_INPUTS)) $(RULES)
+$(BUILD_DIR)/spares.stamp: $(BUILD_DIR)/scan_stitch.stamp $(filter-out $(BUILD_DIR)/%,$(SPARES_INPUTS)) $(RULES)
+	$(call stage,$(SPARES_INPUTS),$(PNR) flow/spares.tcl,$(BUILD_DIR)/spares.odb $(BUILD_DIR)/spares.txt,$(LOGS)/spares.log)
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/spares.stamp $(filter-out $(BUILD_DIR)/%,$(PLACE_INPUTS)) $(RULES)
 	$(call stage,$(PLACE_INPUTS),$(PNR) flow/place_detail.tcl,$(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def,$(LOGS)/place.log)
 
 floorplan: $(BUILD_DIR)/floorplan.stamp
 pdn: $(BUILD_DIR)/pdn.stamp
 place-global: $(BUILD_DIR)/place_global.stamp
 scan-stitch: $(BUILD_DIR)/scan_stitch.stamp
+spares: $(BUILD_DIR)/spares.stamp
 place: $(BUILD_DIR)/place.stamp
 
 # clock tree, routing and finishing, timed at the slow and the fast corner
@@ -176,7 +181,10 @@ place: $(BUILD_DIR)/place.stamp
 LAYOUT_CORNERS := flow/corners.tcl flow/clock_report.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 CTS_INPUTS := $(BUILD_DIR)/place.odb flow/cts.tcl $(LAYOUT_CORNERS)
 ROUTE_INPUTS := $(BUILD_DIR)/cts.odb flow/route.tcl $(LAYOUT_CORNERS)
-FINISH_INPUTS := $(BUILD_DIR)/route.odb flow/finish.tcl $(LAYOUT_CORNERS)
+ECO_INPUTS := $(BUILD_DIR)/route.odb flow/eco.tcl scripts/compare_routes.py $(LAYOUT_CORNERS)
+ECO_COMMAND := $(PNR) flow/eco.tcl && python3 scripts/compare_routes.py $(BUILD_DIR)/eco_before.def \
+	$(BUILD_DIR)/eco.def $(BUILD_DIR)/reports/eco_changes.txt
+FINISH_INPUTS := $(BUILD_DIR)/eco.odb flow/finish.tcl $(LAYOUT_CORNERS)
 GDS_INPUTS := $(BUILD_DIR)/final.def scripts/merge_gds.py
 GDS_COMMAND := $(LAYOUT_PYTHON) scripts/merge_gds.py $(PLATFORM_DIR) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 
@@ -186,7 +194,12 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp $(filter-out $(BUILD_DIR)/%,$(C
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp $(filter-out $(BUILD_DIR)/%,$(ROUTE_INPUTS)) $(RULES)
 	$(call stage,$(ROUTE_INPUTS),$(PNR) flow/route.tcl,$(BUILD_DIR)/route.odb,$(LOGS)/route.log)
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/route.stamp $(filter-out $(BUILD_DIR)/%,$(FINISH_INPUTS)) $(RULES)
+# post-route ECO: repairs the endpoints under its margins, and routes only what it changed
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.stamp $(filter-out $(BUILD_DIR)/%,$(ECO_INPUTS)) $(RULES)
+	$(call stage,$(ECO_INPUTS),$(ECO_COMMAND),$(BUILD_DIR)/eco.odb $(BUILD_DIR)/reports/eco_changes.txt,$(LOGS)/eco.log)
+	@grep -E '^(before|after|changes|hold round|hold not mended|eco):|^(PASS|FAIL) ' $(LOGS)/eco.log
+
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.stamp $(filter-out $(BUILD_DIR)/%,$(FINISH_INPUTS)) $(RULES)
 	$(call stage,$(FINISH_INPUTS),$(PNR) flow/finish.tcl,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def \
 		$(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc,$(LOGS)/finish.log)
 
@@ -195,6 +208,7 @@ $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/finish.stamp $(filter-out $(BUILD_DIR)/%,$(
 
 cts: $(BUILD_DIR)/cts.stamp
 route: $(BUILD_DIR)/route.stamp
+eco: $(BUILD_DIR)/eco.stamp
 finish: $(BUILD_DIR)/gds.stamp
 
 final-image: $(BUILD_DIR)/finish.stamp
@@ -288,6 +302,34 @@ check-floorplan: $(BUILD_DIR)/place.stamp
 check-floorplan-routed: $(BUILD_DIR)/finish.stamp
 	CHECK_LAYOUT=$(BUILD_DIR)/final.odb $(PNR) scripts/check_floorplan.tcl
 
+# the spare cells on the routed layout and in its netlist
+check-spares: $(BUILD_DIR)/finish.stamp
+	$(PNR) scripts/check_spares.tcl
+
+# one spare moved by a site and one spare input left open must fail the check
+check-spares-case: $(BUILD_DIR)/finish.stamp
+	@dir=$(CHECK_DIR)/spares_case; rm -rf $$dir; mkdir -p $$dir; \
+	CASE_DIR=$$dir $(PNR) tests/cases/spare_moved.tcl > $$dir/case.log 2>&1 \
+	  || { tail -n 5 $$dir/case.log; echo "FAIL check-spares-case: no layout with the faults"; exit 1; }; \
+	CHECK_LAYOUT=$$dir/spare_moved.odb $(PNR) scripts/check_spares.tcl > $$dir/check.log 2>&1; status=$$?; \
+	grep -E '^FAIL' $$dir/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL spare_places: .*spare_g00_nand20' $$dir/check.log \
+	    && grep -q '^FAIL spare_wiring: .*spare_g01_inv0/A on open' $$dir/check.log; then \
+	  echo "PASS check-spares-case: the check fails on a moved spare and an open spare input"; \
+	else echo "FAIL check-spares-case: the check does not fail on a moved spare and an open spare input"; exit 1; fi
+
+# the post-route ECO's comparison of wires, on a copy of its DEF with one pin of a net that
+# no change names moved to another net, must fail
+eco-routes-case: $(BUILD_DIR)/eco.stamp
+	@dir=$(CHECK_DIR)/eco_routes_case; rm -rf $$dir; mkdir -p $$dir; \
+	python3 tests/cases/rewire_def_net.py $(BUILD_DIR)/eco.def $(BUILD_DIR)/reports/eco_changes.txt $$dir/eco.def \
+	  || { echo "FAIL eco-routes-case: no DEF with a pin moved"; exit 1; }; \
+	python3 scripts/compare_routes.py $(BUILD_DIR)/eco_before.def $$dir/eco.def $(BUILD_DIR)/reports/eco_changes.txt \
+	  > $$dir/check.log; status=$$?; grep '^FAIL' $$dir/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL other_connections: ' $$dir/check.log; then \
+	  echo "PASS eco-routes-case: the comparison fails on a pin moved between nets that no change names"; \
+	else echo "FAIL eco-routes-case: the comparison does not fail on a pin moved between nets"; exit 1; fi
+
 # the outline before the die-area goal, 248.4 x 196.56 um, must fail on aspect and area
 check-floorplan-case: $(BUILD_DIR)/place.stamp
 	@dir=$(CHECK_DIR)/floorplan_case; rm -rf $$dir; mkdir -p $$dir; \
@@ -337,7 +379,7 @@ export STRIP_SCAN_OUT
 
 # Every result is rebuilt first, then the sign-off command and the project's own checks run.
 # Each check runs whatever failed before it, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-floorplan-routed four-state scan-shift seam-timing block-report views-compare lef-check
+OWN_CHECKS := check-floorplan check-floorplan-routed check-spares four-state scan-shift seam-timing block-report views-compare lef-check
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=

@@ -687,7 +687,8 @@ Scan
 ====
 
 All flops are scan flops, and the flow stitches 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also holds
+``scan_out[i]``. The spare flops (section Spare cells) are scan flops too but stay off the
+chains until a fix wires them in. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also holds
 the clock gates open. In functional mode ``scan_en`` is held low. The capture cycle is not a
 timed mode.
 
@@ -706,6 +707,124 @@ The size run counted 10,806 flops at FF_LANES = 1 (run record "FF_LANES chosen f
 placed cell count"), of which 3,764 are in the echo search, 2,465 in the word registers and 204
 in the cascade. The chains are therefore about 676 flops long, and a shift takes about 6.8 us
 at 100 MHz.
+
+Spare cells
+===========
+
+A fix found after the base layers are made must be made in metal only, so the layout carries
+spare cells among the logic. They are placed after the scan chains are stitched and before
+detailed placement, so that the logic is legalized round them.
+
+Count
+-----
+
+About one cell in a hundred: the number of groups is the placed cell count at that stage times
+0.01, divided by the 16 spares of a group, rounded. The area is about 1.8 um2 a group, 0.12% of
+the core, which the utilization band of 52.5 to 53.5% takes with the ECO's cells.
+
+Mix
+---
+
+Each group has 16 spare cells and one tie cell, all LVT, the middle of the three thresholds the
+logic uses, so that a spare on a path that a fix lengthens is no slower than the cells round
+it. The mix follows what a late fix of this design would need: the logic is mostly datapath
+(multipliers, CORDIC stages, adders) and its control is a few enables, valid flags, a register
+file and small state machines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - For
+   * - ``INVx2``
+     - 3
+     - the polarity of an enable, a flag or a select, the commonest control fix; also paired
+       with ``AO22x1`` as a two-way select
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - a repeater for a net that a fix lengthens or loads, or hold delay on a rewired path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - one more term on an enable or a write strobe: a valid flag, a slot or address match
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - the same without inversion, with drive for a few loads
+   * - ``AO22x1``
+     - 1
+     - a two-way select: a saturation or reset value against the data, one field for another
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - an and-or term of a state machine's next state in one stage
+   * - ``XOR2x1``
+     - 1
+     - a sign, a rounding bit or a conditional inversion in the datapath
+   * - ``SDFHx1``
+     - 1
+     - one register bit: a pipeline stage for a path that misses, or a state bit; a scan flop,
+       so that it can join a chain
+   * - ``TIELOx1``
+     - 1
+     - ties the group's inputs low
+
+Placement
+---------
+
+``flow/spares.tcl`` finds the macro columns and tiers from the macros' keep-outs (the hard
+blockages round them): the gaps between columns are the channels, the gap between tiers the
+spine. Over them, bins of 5.4 um carry the placed cells' area, without the keep-outs and the
+hold-buffer strips along the macros' pin edges. The bins are cut in two across their longer
+side where the cell area divides in the ratio of the groups on each side, down to one group a
+set, and each group goes to its set's area-weighted centre. There a group takes the nearest
+window of one row clear of taps, keep-outs, strips and other groups, the tie cell in its
+middle. So every group serves about the same cell area.
+
+The spares are fixed in place and held from change: the placer legalizes round them, and
+repair, resizing and the ECO leave them. They are kept out of scan stitching by coming after
+it.
+
+Connections
+-----------
+
+* Every input of a spare is tied low through the group's tie cell; outputs stay open.
+* The spare flops' clock pins are on ``clk``. The tree builder takes them as sinks and
+  balances them with the other flops, so a fix that uses a spare flop needs metal on its data
+  pins alone and gets a clock of known skew. The cost is 31 more of some 11,000 sinks on the
+  tree. A tied clock pin would need a clock wire from a leaf of the tree in the fix, at a skew
+  that no tree balanced. The flops are held from change only once the tree is built, because
+  the tree builder stops on a held sink.
+
+``make check-spares`` checks on the routed layout that every listed spare has its cell, place
+and orientation, is fixed and held, has its inputs on its group's tie cell (clock pins on the
+``clk`` tree) and its outputs open, and is an instance of the netlist. The integration notes
+list where the groups are.
+
+Post-route ECO
+==============
+
+``make eco`` runs ``flow/eco.tcl`` between detailed routing and fill. It reads the routed
+database, extracts it, and times it at SS and FF with the SDC's port budgets resolved on the
+extracted tree, ``scan_en`` free so that shift and capture are both timed.
+
+* Margins: setup at SS 50 ps; hold at FF 10 ps, the flow's hold-repair margin, plus a guard of
+  2 ps. Sign-off read FF hold 0.5 ps below the flow's extraction on release 1.0, and a copy
+  in the abutted pair reads up to 0.8 ps below the block alone, so the guard keeps the margin
+  as sign-off and the pair see it.
+* Only endpoints under a margin are repaired. Setup repair sizes cells on the failing paths,
+  keeping buffers and cloning nothing. Hold repair puts one buffer (``BUFx2``, RVT) right
+  before the failing pin, next to its flop, if the endpoint's setup slack at SS stays above
+  its margin with the buffer's delay; an endpoint still under the aim gets another, for at
+  most four rounds. An endpoint left unmended is named in the log.
+* New and resized cells are legalized with every other cell locked. Nets whose pins changed
+  lose their wires and are routed again; a cell that only changed its threshold keeps its
+  wires. Every other routed net is held while the router runs.
+* The log names each change (instance, cell, nets, place) in ``reports/eco_changes.txt``.
+  ``scripts/compare_routes.py`` compares the wiring before and after, net by net: a net that
+  no change names must keep its pins, and each one whose wires the router moved to make way
+  is listed.
+* With no endpoint under a margin the stage copies the routed database unchanged and says
+  so. New slew, capacitance or fanout violations, antenna violations or wiring faults stop it.
 
 Verification
 ============

@@ -53,6 +53,16 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_buffer BUFx8_ASAP7_75t_SL -max_skew 40
 puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
 
+# Spare flops are sinks of the tree; from here on they are held like the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops held after the tree: $spare_flops"
+
 # a clock of few flops may be left without a tree
 foreach clock [all_clocks] {
   set port_net [$block findNet [get_full_name [lindex [get_property $clock sources] 0]]]

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
-read_db $::env(BUILD_DIR)/scan_stitch.odb
+read_db $::env(BUILD_DIR)/spares.odb
 read_sdc $::env(SDC_FILE)
 # scan_en is left free in the flow, because a net held by case analysis gets no slew, and
 # repair then leaves its tree too weak for the SE pins. Sign-off holds it in each mode.

@@ -322,9 +322,13 @@ proc next_link {net index} {
   return $found
 }
 
+# Spare flops (flow/spares.tcl) stay off the chains until a fix wires them in.
 set all_flops 0
+set spare_flops {}
 foreach inst $cells {
-  if {[is_flop $inst]} {
+  if {[is_flop $inst] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } elseif {[is_flop $inst]} {
     incr all_flops
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
       lappend plain_flops [clean [$inst getName]]
@@ -393,8 +397,9 @@ if {[llength $lengths]} {
 }
 result [expr {$shortest > 0 && $longest - $shortest <= max(1, ceil($chain_spread * $shortest))}] \
   scan_balance "lengths $shortest .. $longest flops (spread at most [expr {int($chain_spread * 100)}]% or 1)"
-result [expr {[dict size $visited] == $all_flops && $all_flops > 0}] scan_coverage \
-  "[dict size $visited] of $all_flops flops on a chain"
+set chained_spares [lmap name $spare_flops {expr {[dict exists $visited $name] ? $name : [continue]}}]
+result [expr {[dict size $visited] == $all_flops && $all_flops > 0 && ![llength $chained_spares]}] scan_coverage \
+  "[dict size $visited] of $all_flops flops on a chain; [llength $spare_flops] spare flops, on a chain: $chained_spares"
 
 # routing layers of the flow
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
