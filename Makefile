@@ -701,6 +701,7 @@ handoff: $(BUILD_DIR)/gds.stamp views
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	cp $(BUILD_DIR)/final.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	cp $(BUILD_DIR)/spares.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 	cp $(VIEW_SDC) $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_DIR)/
 	python3 scripts/pin_table.py $(VIEW_LEF) $(HANDOFF_DIR)
 	@( $(call views_compare,$(COMPARE_DIR),$(VIEW_NAMES),) ) > $(HANDOFF_DIR)/views_compare.txt; status=$$?; \

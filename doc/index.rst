@@ -11,4 +11,5 @@ at 800 MHz. Four instances abut in the SoC, one per antenna.
    specification
    interface
    integration
+   releases
    design_review

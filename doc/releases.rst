@@ -1,0 +1,26 @@
+Releases
+========
+
+Each release is one build of a fresh clone with an empty build folder, signed off by two whole
+sign-off runs (one that renews ``runs/signoff.csv``, one with the release bars) and followed by
+``make handoff``. The build commit is the commit that build was made from; the record commit
+adds the release's run record and figures to the documents. This table names the releases: a
+clone of the repository carries no tags, so none is relied on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 11 11 11 59
+
+   * - Release
+     - Build commit
+     - Record commit
+     - Date
+     - What changed and why
+   * - 1.0
+     - fa53a51
+     - 1ce9228
+     - 2026-12-20
+     - First release: the block at the frozen outline of 248.4 by 192.24 um, signed off, with
+       the hand-off views (Liberty of both modes at SS, TT and FF, LEF abstract, pin table,
+       resolved SDC) and the integration notes. Setup +61.2 ps at SS, hold +7.3 ps at FF
+       (run record "Release 1.0").
