@@ -199,10 +199,15 @@ def read_chains(netlist, pin_table, out_path):
 
     verdict(not structure_faults, 'chain_ends', 'scan_in[i] reaches scan_out[i] on every chain'
             if not structure_faults else '; '.join(structure_faults[:4]))
-    missing = [name for name in flops if name not in on_chain]
-    verdict(bool(flops) and not missing, 'chain_coverage',
-            f'{len(flops) - len(missing)} of {len(flops)} scan flops on a chain'
-            + (f", missing {', '.join(missing[:3])}" if missing else ''))
+    # spare flops (flow/spares.tcl) stay off the chains until a fix wires them in
+    spares = [name for name in flops if name.startswith('spare_')]
+    chained_spares = [name for name in spares if name in on_chain]
+    missing = [name for name in flops if name not in on_chain and name not in spares]
+    verdict(bool(flops) and not missing and not chained_spares, 'chain_coverage',
+            f'{len(flops) - len(spares) - len(missing)} of {len(flops) - len(spares)} scan flops on a chain, '
+            f'{len(spares)} spare flops off the chains'
+            + (f", missing {', '.join(missing[:3])}" if missing else '')
+            + (f", spares on a chain {', '.join(chained_spares[:3])}" if chained_spares else ''))
     return failures
 
 
