@@ -16,8 +16,8 @@ inserted further west. Each instance inserts its results only into invalid words
 at most one result per 16 cycles on average, so the eastern end of the result bus carries at
 most one result per 4 cycles on average.
 
-The build figures in these notes are those of the release build (run record "Release 1.0",
-built from commit fa53a51).
+The build figures in these notes are those of the release build of release 1.1 (run record
+"Release 1.1", built from commit 7e42549).
 
 Abutment
 ========
@@ -188,24 +188,24 @@ The offset is internal to the block and needs no action from the chip.
      - FF
    * - ``clk`` insertion delay over the flops, lowest to highest, and mean
      - 350 ps
-     - 219.1 to 233.7 ps, mean 227.5 ps
-     - 140.3 to 149.4 ps, mean 145.5 ps
+     - 214.6 to 234.6 ps, mean 225.0 ps
+     - 137.5 to 150.5 ps, mean 144.2 ps
    * - ``clk`` skew over the flops
      - 80 ps
-     - 14.6 ps
-     - 9.0 ps
+     - 20.1 ps
+     - 13.0 ps
    * - port registers, worst offset from the mean
      - 20 ps
-     - 8.1 ps
-     - 5.2 ps
+     - 10.3 ps
+     - 6.7 ps
    * - SRAM clock pins ahead of the flops' mean
      - aim 50 ps
-     - 21.7 to 69.9 ps
-     - 5.5 to 42.6 ps
+     - 24.9 to 72.7 ps
+     - 7.9 to 44.5 ps
    * - ``pclk`` mean insertion delay
      -
-     - 74.7 ps
-     - 44.8 ps
+     - 75.1 ps
+     - 45.0 ps
 
 Port budgets
 ============
@@ -261,8 +261,8 @@ it (4 ns) outside the block, on the clock of its functional budget.
 At a seam, instance A's E register drives instance B's W register without logic. The block's
 own hold check at its west pins, with a minimum input delay of zero from the mean arrival,
 covers the seam as long as both instances see the same edge at their port registers. Two
-abutted copies timed flat give a seam hold slack of +45.2 ps at FF and a seam setup
-slack of +907.9 ps at SS (``make seam-timing``). Any skew that the chip's tree leaves
+abutted copies timed flat give a seam hold slack of +43.3 ps at FF and a seam setup
+slack of +916.3 ps at SS (``make seam-timing``). Any skew that the chip's tree leaves
 between the ``clk`` pins of neighbouring instances, after balancing, comes off these slacks.
 
 Resets
@@ -419,6 +419,66 @@ The ASAP7 scan flops give QN only, so the chains invert. A bit shifted in at ``s
 inverted once at each flop it passes, and the lockup latches and output buffers do not
 invert.
 
+Spare cells
+===========
+
+The layout carries 31 groups of spare cells for a fix in metal only, 527 cells in all: each
+group has 16 spares in one row window and a tie cell ``TIELOx1`` in its middle. The groups lie
+in the two channels and the spine, spread so that each serves about the same placed cell
+area; none is inside a macro keep-out or a hold-buffer strip. The specification's section
+"Spare cells" gives the mix and the reasons for it.
+
+* Every spare input is tied low through its group's tie cell (net ``spare_gNN_lo``); outputs
+  are open. A fix cuts the inputs it needs from the tie net.
+* The spare flops (``SDFHx1``, one a group) are clocked by ``clk`` and balanced by the tree,
+  and stay off the scan chains. A fix that uses one wires its ``D`` and ``QN`` only; to shift
+  it, a fix also wires ``SI`` and ``SE``.
+* The spares are fixed and held from change in the layout, and are instances of the netlist
+  (``spare_gNN_KIND#``, for example ``spare_g07_nand21``).
+
+The hand-off folder lists every spare with its cell, place and orientation
+(``vechta_eq_spares.txt``). The groups, with the lower-left corner of each row window, from
+that list (printed by ``scripts/spare_table.py``):
+
+.. csv-table::
+   :header: "Group", "x (um)", "y (um)", "Cells"
+
+   "g00", "44.172", "49.680", "17"
+   "g01", "34.452", "91.260", "17"
+   "g02", "50.166", "92.610", "17"
+   "g03", "89.370", "57.780", "17"
+   "g04", "77.058", "77.490", "17"
+   "g05", "66.906", "97.200", "17"
+   "g06", "86.562", "94.500", "17"
+   "g07", "52.974", "117.180", "17"
+   "g08", "49.086", "133.650", "17"
+   "g09", "78.084", "119.610", "17"
+   "g10", "79.434", "134.190", "17"
+   "g11", "53.244", "149.310", "17"
+   "g12", "55.836", "165.240", "17"
+   "g13", "81.000", "148.770", "17"
+   "g14", "79.380", "166.050", "17"
+   "g15", "107.352", "43.740", "17"
+   "g16", "103.572", "78.030", "17"
+   "g17", "118.908", "49.140", "17"
+   "g18", "130.896", "86.670", "17"
+   "g19", "185.004", "28.350", "17"
+   "g20", "188.028", "41.580", "17"
+   "g21", "188.892", "57.240", "17"
+   "g22", "189.216", "78.840", "17"
+   "g23", "103.086", "107.460", "17"
+   "g24", "121.932", "103.680", "17"
+   "g25", "107.892", "131.220", "17"
+   "g26", "108.918", "147.420", "17"
+   "g27", "163.728", "94.500", "17"
+   "g28", "168.588", "106.650", "17"
+   "g29", "198.612", "96.390", "17"
+   "g30", "194.562", "117.450", "17"
+
+In all: 93 ``INVx2``, 62 ``NAND2x1``, 62 ``NOR2x1``, and 31 each of ``BUFx2``, ``BUFx4``,
+``AND2x2``, ``OR2x2``, ``AO22x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``SDFHx1`` and
+``TIELOx1``, all ``_ASAP7_75t_L``.
+
 Power and IR drop
 =================
 
@@ -435,7 +495,7 @@ it and is the SoC's budget.
      - Release build
    * - static IR drop within the block, VDD and VSS
      - 2%
-     - 0.72% (5.1 mV), the larger of the two rails
+     - 0.98% (6.9 mV), the larger of the two rails
 
 Timing views and derates
 ========================
@@ -564,6 +624,10 @@ check their part alone, and only ``make handoff`` keeps the two check reports.
      - ``make views-compare``
      - each Liberty view against the routed netlist at its corner and mode, port setup, hold
        and clock-to-output within 10 ps
+   * - spare cells
+     - ``vechta_eq_spares.txt``
+     - ``make spares``
+     - each spare cell with its group, instance, cell, place and orientation
    * - abstract check
      - ``lef_check.txt``
      - ``make lef-check``

@@ -24,3 +24,13 @@ clone of the repository carries no tags, so none is relied on.
        the hand-off views (Liberty of both modes at SS, TT and FF, LEF abstract, pin table,
        resolved SDC) and the integration notes. Setup +61.2 ps at SS, hold +7.3 ps at FF
        (run record "Release 1.0").
+   * - 1.1
+     - 7e42549
+     - RECORD_COMMIT
+     - 2026-12-20
+     - Spare cells and a post-route ECO stage, for the fixes that chip integration expects of
+       a production block. 527 spare cells in 31 groups (about 1% of the placed cells) give
+       a fix in metal only; the ECO repairs, on the routed and extracted layout, the endpoints
+       under 50 ps of setup at SS or 10 ps of hold at FF, which release 1.0 left at +7.3 ps.
+       Setup +57.8 ps at SS, hold +11.4 ps at FF in the block and inside either abutted copy
+       (run records "Release 1.1" and "Post-route ECO"). RTL, testbench and model unchanged.

@@ -44,7 +44,8 @@ registers and the memory map are given in the Vechta-EQ interface specification.
    * - SRAM macros (``fakeram7_256x256``)
      - 6 as built (8 or 10 at FF_LANES = 2 or 3)
    * - Placed cells
-     - 51,216 placed and routed (run record "Release 1.0")
+     - 52,196 placed and routed, 527 spare cells and 122 ECO buffers among them (run record
+       "Release 1.1")
    * - Technology corners
      - SS 0.63 V 100 C (setup and hold), TT 0.7 V 25 C, FF 0.77 V 0 C (hold)
 
@@ -445,7 +446,8 @@ The first outline was built until this one replaced it. Its aspect of 1.26 lies 
 bound, and it is 1,026 um² over the die area. With the same insets, the die of 248.4 by 192.24
 um is 1.2 points over the utilization, and the next die at 1.3 is 2.3 points under it and
 3,708 um² over the die area. Taking the insets from what each edge needs brings the outline of
-248.4 by 192.24 um to 52.9%, and the routed layout reads 53.1% (run record "Release 1.0").
+248.4 by 192.24 um to 52.9%. The routed layout read 53.1% in release 1.0 and reads 53.3%
+with the spare cells and the ECO's cells (run records "Release 1.0" and "Release 1.1").
 A layout without the north and south insets was also built. It read 53.3%, but the rails,
 implants and metal of its outer rows reached 23 nm past the die (run record "Outline at
 248.4 by 192.24 um").
@@ -636,7 +638,8 @@ input hold on 1,596 inputs (266 on each of the six macros), while their read pat
 spare. The tree aims each macro pin at 50 ps ahead of the flops' mean, and the hold repair
 buffers whatever input the offset leaves short. An earlier macro clock helps the input hold
 at FF and costs the setup into the macro at SS, so these two paths set the offset. The run
-records "Outline at 248.4 by 192.24 um" and "Release 1.0" measured them on the routed layout.
+records "Outline at 248.4 by 192.24 um", "Release 1.0" and "Release 1.1" measured them on the
+routed layout; the table gives the figures of release 1.1.
 
 .. list-table:: SRAM clock offset and the paths that bind it
    :header-rows: 1
@@ -646,23 +649,23 @@ records "Outline at 248.4 by 192.24 um" and "Release 1.0" measured them on the r
      - SS
      - FF
    * - macro clock pins ahead of the flops' mean
-     - 21.7 to 69.9 ps
-     - 5.5 to 42.6 ps
+     - 24.9 to 72.7 ps
+     - 7.9 to 44.5 ps
    * - worst input hold slack (register to SRAM input)
-     - +123.8 ps
-     - +24.8 ps
+     - +126.9 ps
+     - +27.5 ps
    * - worst input setup slack (register to SRAM input)
-     - +264.4 ps
-     - +686.7 ps
+     - +277.5 ps
+     - +703.1 ps
    * - worst read setup slack (SRAM output to word register)
-     - +864.1 ps
-     - +899.3 ps
+     - +873.5 ps
+     - +905.8 ps
 
 The coefficient macros at the west and east ends (C0 and C2) lie farthest from the macros'
-clock gate, and the chains of three buffers that the tree builds to them arrive only about
-20 ps ahead at SS, where the others reach 53 to 75 ps. The input hold at FF is the binding
-figure and is met with 25 ps to spare, and the setup into the macros at SS would allow an
-offset about 260 ps larger, so the plan of 50 ps is kept as the tree's aim and not
+clock gate, and the chains of three buffers that the tree builds to them arrive only
+25 to 29 ps ahead at SS, where the others reach 57 to 73 ps. The input hold at FF is the
+binding figure and is met with 27 ps to spare, and the setup into the macros at SS would allow
+an offset about 275 ps larger, so the plan of 50 ps is kept as the tree's aim and not
 as a bound.
 
 Seam hold
@@ -720,7 +723,9 @@ Count
 
 About one cell in a hundred: the number of groups is the placed cell count at that stage times
 0.01, divided by the 16 spares of a group, rounded. The area is about 1.8 um2 a group, 0.12% of
-the core, which the utilization band of 52.5 to 53.5% takes with the ECO's cells.
+the core, which the utilization band of 52.5 to 53.5% takes with the ECO's cells. Release 1.1
+placed 31 groups from 49,363 cells at that stage, 527 cells with the tie cells, 1.0% of the
+52,196 cells of the routed layout (run record "Release 1.1").
 
 Mix
 ---

@@ -210,3 +210,33 @@ detailed routing cleared in every routed run. Area is the core area and its util
      - 2
      - 0 judged
      - 47,411 um², 53.12%
+   * - Spare cells and post-route ECO, working build (`Post-route ECO`)
+     - af79952
+     - 1
+     - flow to GDS; sign-off layout, logic and timing checks passed as far as run
+     - +57.8
+     - 0
+     - +11.4 (FF)
+     - 2
+     - 0 judged
+     - 47,411 um², 53.34%
+   * - Release 1.1, first attempt (`Release 1.1`)
+     - 620f613
+     - 1
+     - SIGNOFF PASS with --record; own scan-shift check failed on the spare flops' coverage
+     - +57.8
+     - 0
+     - +11.4 (FF)
+     - 2
+     - 0 judged
+     - 47,411 um², 53.34%
+   * - Release build (`Release 1.1`)
+     - 7e42549
+     - 1
+     - SIGNOFF PASS with --record and with --release, own checks passed, hand-off built
+     - +57.8
+     - 0
+     - +11.4 (FF)
+     - 2
+     - 0 judged
+     - 47,411 um², 53.34%
