@@ -26,7 +26,7 @@ clone of the repository carries no tags, so none is relied on.
        (run record "Release 1.0").
    * - 1.1
      - 7e42549
-     - RECORD_COMMIT
+     - 1a913df
      - 2026-12-20
      - Spare cells and a post-route ECO stage, for the fixes that chip integration expects of
        a production block. 527 spare cells in 31 groups (about 1% of the placed cells) give
