@@ -62,7 +62,9 @@ Stage times
      - 12 s, since the views were already built by the own checks
 
 CI (``.ci/run``) ran on a clean clone of commit 620f613 with an empty HOME at 4 threads,
-beside the first attempt's flow, in 12.2 minutes: 5 passed, 0 failed.
+beside the first attempt's flow, in 12.2 minutes: 5 passed, 0 failed. It ran again on a clean
+clone of commit ae4cbe9, which adds this record, alone at 8 threads in 8.8 minutes: 5 passed,
+0 failed.
 
 Verdicts
 --------
