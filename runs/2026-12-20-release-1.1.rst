@@ -63,7 +63,7 @@ Stage times
 
 CI (``.ci/run``) ran on a clean clone of commit 620f613 with an empty HOME at 4 threads,
 beside the first attempt's flow, in 12.2 minutes: 5 passed, 0 failed. It ran again on a clean
-clone of commit ae4cbe9, which adds this record, alone at 8 threads in 8.8 minutes: 5 passed,
+clone of commit ae4cbe9, after this record, alone at 8 threads in 8.8 minutes: 5 passed,
 0 failed.
 
 Verdicts
