@@ -85,6 +85,46 @@ bench-sweep-case:
 	  echo "PASS bench-sweep-case: the bench fails with pclk at exactly 10 ns"; \
 	else echo "FAIL bench-sweep-case: the bench does not fail on its sweep check with pclk at exactly 10 ns, see $$dir"; exit 1; fi
 
+# Duty of each clock gate on the workload, from the bound checks' counts: the figures of the
+# specification's table of gates.
+.PHONY: gate-duty
+
+gate-duty:
+	@dir=$(CHECK_DIR)/gate_duty; mkdir -p $$dir; { cat tb/bench.f; echo tb/vechta_eq_gates.sv; } > $$dir/files.f; \
+	$(call SIM_RUN,$$dir/files.f,vechta_eq_tb,+test=workload +period_ns=1.25 +gate_duty) > $$dir/run.log 2>&1; \
+	grep -q '^BENCH PASS' $$dir/run.log || { echo "FAIL gate-duty: the workload fails, see $$dir/run.log"; exit 1; }; \
+	grep '^GATE ' $$dir/run.log | sed 's/^GATE vechta_eq_tb\.dut\.//' | sort > $$dir/duty.txt; \
+	[ $$(wc -l < $$dir/duty.txt) -eq 26 ] || { echo "FAIL gate-duty: $$(wc -l < $$dir/duty.txt) gates counted, 26 expected"; exit 1; }; \
+	cat $$dir/duty.txt
+
+# The clock-gate checks (tb/vechta_eq_gates.sv) against gates held open. The workload runs on
+# a copy of the RTL as it stands, which must pass, and on a copy for each case in
+# tests/cases/*_gate_open.patch, which must fail on a clock-gate check.
+.PHONY: gate-open-case
+
+GATE_CASE_DIR ?= build/own_checks/gate_open_case
+GATE_CASES := macro_gate_open bank_gate_open
+
+gate-open-case:
+	@dir=$(GATE_CASE_DIR); rm -rf $$dir; failed=0; \
+	for case in clean $(GATE_CASES); do \
+	  mkdir -p $$dir/$$case; cp -r rtl $$dir/$$case/rtl; \
+	  if [ $$case != clean ] && ! patch -s -p1 -d $$dir/$$case < tests/cases/$$case.patch > $$dir/$$case/patch.log 2>&1; then \
+	    echo "FAIL gate-open-case: tests/cases/$$case.patch does not apply"; failed=1; continue; \
+	  fi; \
+	  { sed "s|^rtl/|$$dir/$$case/rtl/|" tb/bench.f; echo tb/vechta_eq_gates.sv; } > $$dir/$$case/files.f; \
+	  $(call SIM_RUN,$$dir/$$case/files.f,vechta_eq_tb,+test=workload +period_ns=1.25) > $$dir/$$case/run.log 2>&1; code=$$?; \
+	  gate=$$(grep -c 'clock gate .* pulses in a cycle that does not load' $$dir/$$case/run.log); \
+	  if [ $$case = clean ]; then \
+	    if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$dir/$$case/run.log)" = "BENCH PASS" ] && [ $$gate -eq 0 ]; then \
+	      echo "clean copy: workload passes"; else echo "FAIL gate-open-case: the clean copy fails, see $$dir/$$case/run.log"; failed=1; fi; \
+	  elif [ $$code -ne 0 ] && [ $$gate -gt 0 ]; then \
+	    echo "$$case: fails, $$(grep -m 1 -o 'clock gate [^(]*' $$dir/$$case/run.log)held open"; \
+	  else echo "FAIL gate-open-case: $$case passes the gate checks, see $$dir/$$case/run.log"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS gate-open-case: both gates held open fail the gate checks"; fi; \
+	exit $$failed
+
 # Survivor 4 of the mutant check against the RTL, by the proof in tests/mutant_proof. The tasks
 # run one after another, from the repository root with their inputs and results in
 # MUTANT_PROOF_DIR, which the .sby files name. The proofs and the sanity runs must pass, and the
@@ -392,7 +432,7 @@ signoff: $(BUILD_DIR)/gds.stamp
 	done; \
 	exit $$failed
 
-CI_STEPS := ci-function ci-flow ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function ci-gates ci-flow ci-equiv ci-early ci-floorplan
 
 CI_RESULTS = $(BUILD_DIR)/ci_steps.txt
 
@@ -410,6 +450,10 @@ ci:
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
+
+ci-gates:
+	$(MAKE) --no-print-directory sim
+	$(MAKE) --no-print-directory gate-open-case
 
 ci-flow: check-place
 

@@ -5,6 +5,8 @@ module eq_coef_store
   parameter int STREAM_START = 11
 ) (
   input  logic                        clk,
+  input  logic                        free_clk,
+  input  logic                        test_enable,
 
   input  logic                        init_active,
   input  logic [7:0]                  init_addr,
@@ -119,7 +121,18 @@ module eq_coef_store
     return 1'b1;
   endfunction
 
+  // a tap lies inside one word, so that each word register is a bank of its own
+  function automatic bit taps_in_words();
+    for (int i = 0; i < TAPS; i++) begin
+      if (tap_offset(i) / 256 != (tap_offset(i) + TAP_BITS - 1) / 256) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   localparam bit SCHEDULE_OK = schedule_ok();
+  localparam bit TAPS_IN_WORDS = taps_in_words();
   localparam logic [IMAGE_BITS-1:0] IMAGE_MASK = image_mask();
   localparam logic [IMAGE_BITS-1:0] INITIAL_IMAGE = initial_image();
   localparam logic [3:0] SELECT_BASE = 4'((STREAM_START - 1) % FRAME);
@@ -129,6 +142,7 @@ module eq_coef_store
 
   initial begin
     assert (SCHEDULE_OK) else $error("coefficient macro schedule conflict");
+    assert (TAPS_IN_WORDS) else $error("a tap crosses a word boundary");
   end
 
   logic [WORDS-1:0] read_now;
@@ -144,7 +158,7 @@ module eq_coef_store
   logic [255:0]      macro_rdata [MACROS];
 
   // coefficient image of the slot, words 2k and 2k+1 form the register of macro k
-  logic [IMAGE_BITS-1:0] image_q;
+  logic [IMAGE_BITS-1:0] image_q;  // the word registers side by side
   logic [IMAGE_BITS-1:0] image_kept;
 
   logic [TAP_BITS-1:0] tap_choice [LANES][FRAME];
@@ -201,27 +215,57 @@ module eq_coef_store
     end
 
     eq_sram u_sram (
-      .clk   (clk),
-      .ce    (macro_ce[k]),
-      .we    (macro_we[k]),
-      .addr  (macro_addr[k]),
-      .wdata (macro_wdata[k]),
-      .rdata (macro_rdata[k])
+      .clk         (free_clk),
+      .test_enable (test_enable),
+      .ce          (macro_ce[k]),
+      .we          (macro_we[k]),
+      .addr        (macro_addr[k]),
+      .wdata       (macro_wdata[k]),
+      .rdata       (macro_rdata[k])
     );
   end
 
   // word registers, loaded after a read and updated in place by the lanes
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < WORDS; w++) begin
+  // Each word register is a bank with a clock gate of its own, open on the union of its loads:
+  // the load after the read and each return of one of its taps. The fields keep their own
+  // selects, since they load in different cycles.
+  logic [WORDS-1:0] word_load;
+  logic [WORDS-1:0] word_clk;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_bank
+    logic [TAPS-1:0] returns;
+
+    for (genvar i = 0; i < TAPS; i++) begin : g_tap
+      if (tap_in_word(i, w)) begin : g_in
+        assign returns[i] = update_now[i];
+      end else begin : g_out
+        assign returns[i] = 1'b0;
+      end
+    end
+
+    assign word_load[w] = load_now[w] || (|returns);
+
+    eq_clock_gate u_cg_word (
+      .clk         (clk),
+      .enable      (word_load[w]),
+      .test_enable (test_enable),
+      .gclk        (word_clk[w])
+    );
+
+    logic [255:0] word_q;
+
+    always_ff @(posedge word_clk[w]) begin
       if (load_now[w]) begin
-        image_q[256*w +: 256] <= macro_rdata[w/2];
+        word_q <= macro_rdata[w/2];
+      end
+      for (int i = 0; i < TAPS; i++) begin
+        if (tap_in_word(i, w) && update_now[i]) begin
+          word_q[tap_offset(i) - 256 * w +: TAP_BITS] <= tap_out[TAP_BITS * (i % LANES) +: TAP_BITS];
+        end
       end
     end
-    for (int i = 0; i < TAPS; i++) begin
-      if (update_now[i]) begin
-        image_q[tap_offset(i) +: TAP_BITS] <= tap_out[TAP_BITS * (i % LANES) +: TAP_BITS];
-      end
-    end
+
+    assign image_q[256*w +: 256] = word_q;
   end
 
   // bits outside every tap field are written as zero and need no register

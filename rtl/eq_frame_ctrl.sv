@@ -4,6 +4,7 @@ module eq_frame_ctrl
   parameter int STREAM_START = 11
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   output logic        ready,
@@ -237,24 +238,39 @@ module eq_frame_ctrl
       for (int a = AGES - 1; a > 0; a--) begin
         enable_q[a] <= enable_q[a-1];
         restart_q[a] <= restart_q[a-1];
-        adapt_q[a] <= adapt_q[a-1];
-        slot_q[a] <= slot_q[a-1];
-        step_q[a] <= step_q[a-1];
-        reference_q[a] <= reference_q[a-1];
       end
       enable_q[0] <= 1'b0;
       restart_q[0] <= 1'b0;
-      adapt_q[0] <= level_reached;
-      slot_q[0] <= fifo_data[30:24];
-      step_q[0] <= cfg_step;
-      reference_q[0] <= cfg_reference;
     end else if (state_load) begin
       enable_q[0] <= state_enable;
       restart_q[0] <= state_restart;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The records that change only at a frame boundary, and the sample taken there, are one
+  // bank behind a clock gate that opens at each boundary.
+  logic records_clk;
+
+  eq_clock_gate u_cg_records (
+    .clk         (clk),
+    .enable      (frame_boundary),
+    .test_enable (test_enable),
+    .gclk        (records_clk)
+  );
+
+  always_ff @(posedge records_clk) begin
+    if (frame_boundary) begin
+      for (int a = AGES - 1; a > 0; a--) begin
+        adapt_q[a] <= adapt_q[a-1];
+        slot_q[a] <= slot_q[a-1];
+        step_q[a] <= step_q[a-1];
+        reference_q[a] <= reference_q[a-1];
+      end
+      adapt_q[0] <= level_reached;
+      slot_q[0] <= fifo_data[30:24];
+      step_q[0] <= cfg_step;
+      reference_q[0] <= cfg_reference;
+    end
     if (start) begin
       sample_q <= fifo_data[23:0];
     end

@@ -3,6 +3,8 @@ module eq_hist_store #(
   parameter int STREAM_START = 11
 ) (
   input  logic                     clk,
+  input  logic                     free_clk,
+  input  logic                     test_enable,
 
   input  logic                     init_active,
   input  logic [7:0]               init_addr,
@@ -93,21 +95,45 @@ module eq_hist_store #(
 
   for (genvar l = 0; l < FF_LANES; l++) begin : g_macro
     eq_sram u_sram (
-      .clk   (clk),
-      .ce    (macro_ce),
-      .we    (macro_we),
-      .addr  (macro_addr),
-      .wdata (macro_wdata[l]),
-      .rdata (macro_rdata[l])
+      .clk         (free_clk),
+      .test_enable (test_enable),
+      .ce          (macro_ce),
+      .we          (macro_we),
+      .addr        (macro_addr),
+      .wdata       (macro_wdata[l]),
+      .rdata       (macro_rdata[l])
     );
   end
 
   // word registers, cleared in place of the read words by a restarting frame
-  always_ff @(posedge clk) begin
+  // Each is a bank behind a clock gate that opens on its one load per frame.
+  logic new_clk;
+  logic old_clk;
+
+  eq_clock_gate u_cg_new (
+    .clk         (clk),
+    .enable      (load_new),
+    .test_enable (test_enable),
+    .gclk        (new_clk)
+  );
+
+  eq_clock_gate u_cg_old (
+    .clk         (clk),
+    .enable      (load_old),
+    .test_enable (test_enable),
+    .gclk        (old_clk)
+  );
+
+  always_ff @(posedge new_clk) begin
     for (int l = 0; l < FF_LANES; l++) begin
       if (load_new) begin
         new_q[l] <= frame_restart[LOAD_NEW_AGE] ? 192'd0 : macro_rdata[l][191:0];
       end
+    end
+  end
+
+  always_ff @(posedge old_clk) begin
+    for (int l = 0; l < FF_LANES; l++) begin
       if (load_old) begin
         old_q[l] <= frame_restart[LOAD_OLD_AGE] ? 192'd0 : macro_rdata[l][191:0];
       end

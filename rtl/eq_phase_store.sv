@@ -2,6 +2,8 @@ module eq_phase_store
   import eq_pkg::*;
 (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               test_enable,
 
   input  logic               init_active,
 
@@ -93,12 +95,13 @@ module eq_phase_store
   // macros
   for (genvar k = 0; k < 2; k++) begin : g_macro
     eq_sram u_sram (
-      .clk   (clk),
-      .ce    (macro_ce[k]),
-      .we    (macro_we[k]),
-      .addr  (macro_addr[k]),
-      .wdata (macro_wdata[k]),
-      .rdata (macro_rdata[k])
+      .clk         (free_clk),
+      .test_enable (test_enable),
+      .ce          (macro_ce[k]),
+      .we          (macro_we[k]),
+      .addr        (macro_addr[k]),
+      .wdata       (macro_wdata[k]),
+      .rdata       (macro_rdata[k])
     );
   end
 
@@ -110,17 +113,53 @@ module eq_phase_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q[0] && !read_word_q[0]) begin
+  // Each word register is a bank behind a clock gate that opens on its load.
+  logic       state_word_load;
+  logic [2:0] history_load;
+  logic       state_word_clk;
+  logic [2:0] history_clk;
+
+  assign state_word_load = read_q[0] && !read_word_q[0];
+  assign history_load[0] = read_q[0] && read_word_q[0];
+  assign history_load[1] = read_q[1] && !read_word_q[1];
+  assign history_load[2] = read_q[1] && read_word_q[1];
+
+  eq_clock_gate u_cg_state (
+    .clk         (clk),
+    .enable      (state_word_load),
+    .test_enable (test_enable),
+    .gclk        (state_word_clk)
+  );
+
+  always_ff @(posedge state_word_clk) begin
+    if (state_word_load) begin
       state_q <= macro_rdata[0][STATE_TOP:0];
     end
-    if (read_q[0] && read_word_q[0]) begin
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_history
+    eq_clock_gate u_cg_history (
+      .clk         (clk),
+      .enable      (history_load[k]),
+      .test_enable (test_enable),
+      .gclk        (history_clk[k])
+    );
+  end
+
+  always_ff @(posedge history_clk[0]) begin
+    if (history_load[0]) begin
       history_q[0] <= macro_rdata[0][HISTORY_TOP:0];
     end
-    if (read_q[1] && !read_word_q[1]) begin
+  end
+
+  always_ff @(posedge history_clk[1]) begin
+    if (history_load[1]) begin
       history_q[1] <= macro_rdata[1][HISTORY_TOP:0];
     end
-    if (read_q[1] && read_word_q[1]) begin
+  end
+
+  always_ff @(posedge history_clk[2]) begin
+    if (history_load[2]) begin
       history_q[2] <= macro_rdata[1][HISTORY_TOP:0];
     end
   end
@@ -132,10 +171,39 @@ module eq_phase_store
 
   // A restarting frame drops the error and the valid flags that it has read early. Its own
   // restart bit stays in state_q from the state load up to the last shifted write.
-  always_ff @(posedge clk) begin
+  // the error registers and the held result take one value per frame, each behind a gate
+  logic error_frame_clk;
+  logic error_stream_clk;
+  logic result_clk;
+
+  eq_clock_gate u_cg_error_frame (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (test_enable),
+    .gclk        (error_frame_clk)
+  );
+
+  eq_clock_gate u_cg_error_stream (
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (test_enable),
+    .gclk        (error_stream_clk)
+  );
+
+  eq_clock_gate u_cg_result (
+    .clk         (clk),
+    .enable      (restorer_valid),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge error_frame_clk) begin
     if (state_load) begin
       error_frame_q <= state_restart ? 24'd0 : state_q[ERROR_LSB +: 24];
     end
+  end
+
+  always_ff @(posedge error_stream_clk) begin
     if (error_load) begin
       error_stream_q <= error_frame_q;
     end
@@ -144,7 +212,7 @@ module eq_phase_store
   assign frame_error = error_stream_q;
 
   // restorer result, held until the late write, with no error and an invalid phase below LEVEL
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (restorer_valid) begin
       result_phase_q <= restorer_phase;
       result_valid_q <= restorer_adapt;

@@ -1,6 +1,7 @@
 module eq_regs (
   input  logic        clk,
   input  logic        gclk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        ready,
   input  logic        apb_req,
@@ -293,7 +294,21 @@ module eq_regs (
   // held answer
   // no core reset here, because pclk may still be sampling an acknowledge cut by the reset.
   // the answer is cleared at the end of the settling time instead
-  always_ff @(posedge clk) begin
+  // The held answer is a bank behind a clock gate that opens on its three loads.
+  logic answer_load;
+  logic answer_clk;
+
+  assign answer_load = settle_count_q == 7'd63 || (execute && !(hit_slot && !access_error))
+                    || (state_q == STATE_SLOT && slot_ack);
+
+  eq_clock_gate u_cg_answer (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (test_enable),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (settle_count_q == 7'd63) begin
       core_rdata <= '0;
       core_err <= 1'b0;
@@ -385,7 +400,25 @@ module eq_regs (
 
   // drop counters
   // a drop in the cycle of a clearing write is counted
-  always_ff @(posedge clk) begin
+  // The three counters are one bank behind a clock gate that opens on their loads. Its enable
+  // includes the core reset, because these flops clear only on a clock edge.
+  logic drop_count_load;
+  logic drop_count_clk;
+
+  assign drop_count_load = !rst_n
+                        || (perform_write && (hit_drop_input || hit_drop_busy || hit_drop_result))
+                        || (drop_input && drop_input_count_q != 16'hFFFF)
+                        || (drop_busy && drop_busy_count_q != 16'hFFFF)
+                        || (drop_result && drop_result_count_q != 16'hFFFF);
+
+  eq_clock_gate u_cg_drop_count (
+    .clk         (clk),
+    .enable      (drop_count_load),
+    .test_enable (test_enable),
+    .gclk        (drop_count_clk)
+  );
+
+  always_ff @(posedge drop_count_clk) begin
     if (!rst_n) begin
       drop_input_count_q <= '0;
       drop_busy_count_q <= '0;

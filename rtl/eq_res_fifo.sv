@@ -1,5 +1,6 @@
 module eq_res_fifo (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        push,
   input  logic [33:0] push_data,
@@ -23,8 +24,17 @@ module eq_res_fifo (
   assign pop_accepted = pop && not_empty;
   assign pop_data = entry_q[read_pointer_q];
 
-  // storage
-  always_ff @(posedge clk) begin
+  // storage, a bank behind a clock gate that opens on each accepted push
+  logic entry_clk;
+
+  eq_clock_gate u_cg_entry (
+    .clk         (clk),
+    .enable      (push_accepted),
+    .test_enable (test_enable),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (push_accepted) begin
       entry_q[write_pointer_q] <= push_data;
     end

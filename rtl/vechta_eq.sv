@@ -152,6 +152,7 @@ module vechta_eq #(
   eq_regs u_regs (
     .clk                (clk),
     .gclk               (gclk_regs),
+    .test_enable        (scan_en),
     .rst_n              (core_rst_n),
     .ready              (ready),
     .apb_req            (apb_req),
@@ -219,6 +220,7 @@ module vechta_eq #(
 
   eq_in_fifo u_in_fifo (
     .clk       (clk),
+    .test_enable (scan_en),
     .rst_n     (core_rst_n),
     .push      (capture_push),
     .push_data (capture_data),
@@ -230,6 +232,7 @@ module vechta_eq #(
 
   eq_res_fifo u_res_fifo (
     .clk       (clk),
+    .test_enable (scan_en),
     .rst_n     (core_rst_n),
     .push      (result_push),
     .push_data (result_push_word),
@@ -269,6 +272,7 @@ module vechta_eq #(
     .STREAM_START (STREAM_START)
   ) u_frame_ctrl (
     .clk                (clk),
+    .test_enable        (scan_en),
     .rst_n              (core_rst_n),
     .ready              (ready),
     .init_active        (init_active),
@@ -333,6 +337,8 @@ module vechta_eq #(
     .STREAM_START (STREAM_START)
   ) u_coef_store (
     .clk           (gclk_datapath),
+    .free_clk      (clk),
+    .test_enable   (scan_en),
     .init_active   (init_active),
     .init_addr     (init_addr),
     .frame_phase   (frame_phase),
@@ -350,6 +356,8 @@ module vechta_eq #(
     .STREAM_START (STREAM_START)
   ) u_hist_store (
     .clk           (gclk_datapath),
+    .free_clk      (clk),
+    .test_enable   (scan_en),
     .init_active   (init_active),
     .init_addr     (init_addr),
     .frame_phase   (frame_phase),
@@ -364,6 +372,8 @@ module vechta_eq #(
 
   eq_phase_store u_phase_store (
     .clk            (gclk_datapath),
+    .free_clk       (clk),
+    .test_enable    (scan_en),
     .init_active    (init_active),
     .macro_ce       (phase_ce),
     .macro_we       (phase_we),

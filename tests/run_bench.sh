@@ -23,7 +23,7 @@ runs=(
 
 mkdir -p "$build/logs"
 if ! verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 \
-    -f tb/bench.f --top-module vechta_eq_tb -Mdir "$build/obj" > "$build/logs/build.log" 2>&1; then
+    -f tb/bench.f tb/vechta_eq_gates.sv --top-module vechta_eq_tb -Mdir "$build/obj" > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"
   echo "build failed"
   exit 1
