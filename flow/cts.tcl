@@ -34,17 +34,25 @@ foreach inst [$block getInsts] {
 puts "clock gates swapped to SLVT: $gates"
 
 # SRAM clocks off the tree
-# The tree builder would give the macros a tree of their own, clocked well before the
-# flops. They are taken off here and hung on the register tree once it stands.
+# Each SRAM's clock pin hangs on its own clock gate beside it, whose clock input takes the
+# free-running clock (specification, section "Clock gates"). The tree builder would balance
+# that input like a flop's, and the pin would then come a gate delay after the flops, where it
+# must lead them. So the gates' clock inputs are taken off here and hung on the tree by chains
+# of their own once it stands, tuned at the macro pins through the gates.
 set macro_clocks {}
 foreach pin [macro_clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+  set macro_iterm [sta::sta_to_db_pin $pin]
+  set gate [[[$macro_iterm getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[[$macro_iterm getInst] getName]: its clock pin is not driven by a clock gate"
+  }
+  set iterm [$gate findITerm CLK]
+  lappend macro_clocks [list $iterm [[$iterm getNet] getName] $macro_iterm]
 }
 foreach entry $macro_clocks {
   [lindex $entry 0] disconnect
 }
-puts "macro clock pins taken off: [llength $macro_clocks]"
+puts "macro clock gates taken off the tree: [llength $macro_clocks]"
 
 # tree
 set tree_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
@@ -83,11 +91,12 @@ foreach clock [all_clocks] {
 estimate_parasitics -placement
 
 # SRAM clocks on the register tree
-# Each macro clock pin gets a chain of buffers of its own, one every 60 um or so, since a bare
-# wire over that distance costs over 100 ps. A chain starts on its gate's own net, or behind a
-# buffer on it that spares the gate more loads. The start and length that put the pin closest
-# to 50 ps ahead of the flops' mean at both corners are kept, and each chain is tuned again
-# once all stand. The early edge meets the macros' 50 ps input hold by skew, not by delay cells.
+# Each macro clock gate gets a chain of buffers of its own, one every 60 um or so, since a bare
+# wire over that distance costs over 100 ps. A chain starts on the free-running clock's port
+# net, or behind a buffer on it that spares the port more loads. The start and length that put
+# the macro pin, behind its gate, closest to 50 ps ahead of the flops' mean at both corners are
+# kept, and each chain is tuned again once all stand. The early edge meets the macros' 50 ps
+# input hold by skew, not by delay cells.
 set macro_lead 50.0
 set link_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set link_reach 60.0
@@ -142,8 +151,8 @@ proc flop_figures {clock} {
   return $figures
 }
 
-# The clock net that fed the macros before the tree, a gate's output or the port's, keeps
-# its name through the tree.
+# The clock net that fed the macro gates before the tree, the port's, keeps its name through
+# the tree.
 set macro_roots [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm source
@@ -163,16 +172,53 @@ foreach entry $macro_clocks {
 }
 estimate_parasitics -placement
 
-# A chain on the gate's own net slows the gate's branch against the rest of the tree, so the
-# skew that it adds beyond the tree's own counts six times against it.
+# Taps on the free-running clock's tree: the nets of the buffers between the port and the
+# first gates or flops, each with its driver's place and slow-corner arrival. A chain from the
+# port alone came 60 to 110 ps too early at SS with up to five buffers, since the gate's own
+# delay (about 45 ps at SS) is far less than the tree's below the datapath gate, so a chain may
+# also start at a tap whose arrival leaves it one to three buffers to go.
+proc free_tree_taps {port_net} {
+  set taps {}
+  set queue [list $port_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+          || [string match *_clock_* [$inst getName]] || [string match *_macros [$inst getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set arrival [pin_arrival [sta::db_to_sta_pin [$inst findITerm Y]] slow]
+      if {$arrival ne ""} {
+        lassign [$inst getLocation] x y
+        lappend taps [list $out $x $y $arrival]
+      }
+      lappend queue $out
+    }
+  }
+  return $taps
+}
+
+set gate_delay_estimate 45.0
+set stage_delay_estimate 22.0
+set tree_taps [free_tree_taps [$block findNet clk]]
+puts "free-running clock tree: [llength $tree_taps] buffer nets as taps"
+
+# A chain on a gate's own net slows that branch against the rest of the tree, so the skew
+# that a chain adds beyond the tree's own counts six times against it.
 set tree_figures [flop_figures clk]
 set chains [dict create]
 foreach pass {1 2} {
   foreach entry $macro_clocks {
-    lassign $entry iterm source
+    lassign $entry iterm source macro_iterm
     set root_net [dict get $macro_roots $source]
-    set macro [$iterm getInst]
-    set pin [sta::db_to_sta_pin $iterm]
+    set macro [$macro_iterm getInst]
+    set pin [sta::db_to_sta_pin $macro_iterm]
     set name [string map {. _ / _ [ _ ] _ \\ {}} [$macro getName]]_clock
     if {[dict exists $chains $name]} {
       remove_link $iterm [dict get $chains $name]
@@ -180,8 +226,21 @@ foreach pass {1 2} {
     }
     set box [$iterm getBBox]
     set figures [flop_figures clk]
+    # the six taps whose arrival and distance come nearest to the macro pin's target
+    set wanted [expr {[lindex [dict get $figures slow] 0] - $macro_lead - $gate_delay_estimate}]
+    set scored {}
+    foreach tap $tree_taps {
+      lassign $tap net x0 y0 arrival
+      set distance [expr {double(abs([$box xCenter] - $x0) + abs([$box yCenter] - $y0)) / $dbu}]
+      set stages [expr {1 + int($distance / $link_reach)}]
+      lappend scored [list [expr {abs($arrival + $stage_delay_estimate * $stages - $wanted)}] $net]
+    }
+    set candidates [list $root_net [$block findNet $source]]
+    foreach entry [lrange [lsort -real -index 0 $scored] 0 5] {
+      lappend candidates [lindex $entry 1]
+    }
     set best ""
-    foreach net [list $root_net [$block findNet $source]] {
+    foreach net $candidates {
       lassign [driver_location $net] x0 y0
       set distance [expr {double(abs([$box xCenter] - $x0) + abs([$box yCenter] - $y0)) / $dbu}]
       set stages [expr {1 + int($distance / $link_reach)}]
@@ -192,7 +251,7 @@ foreach pass {1 2} {
         set cells [build_link $net $iterm $name $count]
         estimate_parasitics -placement
         set moved $figures
-        if {$net ne $root_net} {
+        if {$net eq [$block findNet $source]} {
           set moved [flop_figures clk]
         }
         set error 0.0

@@ -211,6 +211,92 @@ puts "blocked rows without taps: $short_rows"
 
 # cascade pins
 # Each east pin copies its west partner's offset, layer and width, so abutted copies meet.
+# macro clock gates
+# Each SRAM has a clock gate of its own that drives its clock pin alone (specification, section
+# "Clock gates"). The RTL's ICGx1 would take about 127 ps at SS there, with a transition past
+# the macro's clock tables, so the gate takes the x5 size in the fast threshold (about 44 ps)
+# and stands in the first free site beside the pin, just outside the keep-out, fixed from here
+# on. The clock tree stage then tunes the macro's chain through it.
+set macro_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "NONE"} {
+    lappend fixed_boxes [$inst getBBox]
+  }
+}
+
+proc site_free {x0 y0 x1 y1} {
+  foreach box $::fixed_boxes {
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set macro_gates 0
+foreach macro [concat $north_tier $south_tier] {
+  set pin [$macro findITerm clk]
+  set net [$pin getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "[$macro getName]: its clock pin is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  $gate swapMaster $macro_gate_master
+  set pin_box [$pin getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] <= $pin_y && $pin_y < [$box yMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "[$macro getName]: no row at its clock pin"
+  }
+  set row_box [$row getBBox]
+  set site [$row getSpacing]
+  set width [$macro_gate_master getWidth]
+  set halo_dbu [expr {round($macro_halo * $dbu)}]
+  set macro_box [$macro getBBox]
+  # the pin edge faces the channel: east for a mirrored column, west otherwise
+  if {[$macro getOrient] eq "MY"} {
+    set x [expr {[$macro_box xMax] + $halo_dbu}]
+    set step $site
+  } else {
+    set x [expr {[$macro_box xMin] - $halo_dbu - $width}]
+    set step [expr {-$site}]
+  }
+  set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+  if {$step > 0 && $x < [$macro_box xMax] + $halo_dbu} {
+    incr x $site
+  }
+  set placed 0
+  for {set i 0} {$i < 40} {incr i} {
+    if {[site_free $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax]]} {
+      set placed 1
+      break
+    }
+    incr x $step
+  }
+  if {!$placed} {
+    error "[$macro getName]: no free site for its clock gate beside the pin"
+  }
+  $gate setOrient [$row getOrient]
+  $gate setLocation $x [$row_box yMin]
+  $gate setPlacementStatus FIRM
+  lappend fixed_boxes [$gate getBBox]
+  puts [format "macro clock gate %s: %s at x %.3f y %.3f, %.2f um from the pin" [$gate getName] \
+    [$macro_gate_master getName] [um $x] [um [$row_box yMin]] \
+    [um [expr {abs(($x + $width / 2) - ([$pin_box xMin] + [$pin_box xMax]) / 2) + abs([$row_box yMin] + [$row_box dy] / 2 - $pin_y)}]]]
+  incr macro_gates
+}
+if {$macro_gates != $block_count} {
+  error "$macro_gates macro clock gates placed for $block_count macros"
+}
+
 set pin_length 0.48
 set cascade_bits [llength [get_ports west_smp*]]
 set pin_pitch [expr {min(0.96, floor(($spine_height - 1.0) / $cascade_bits / 0.192) * 0.192)}]
