@@ -8,6 +8,10 @@ were worked through the plan by reading, and no tool was run. Only faults that c
 with a failing case are listed. The plan was then fixed, and the specification is the fixed
 plan. The table keeps each finding with the bench run, check or run record that covers it.
 
+P1 to P5 came from a reading of the plan's power recovery before release 1.2, worked by
+reading and arithmetic from the release 1.1 power report; the plan was fixed as each entry
+says before the RTL changed.
+
 R11 and R12 came from a second reading of the plan after the RTL freeze. Each was turned
 into a directed bench run and run on the design as it then stood. R11 failed there and was
 fixed in the specification, the model and the RTL. R12 passed, because the fix of R4 already
@@ -152,6 +156,64 @@ covered it.
        acknowledge to fall before a new request.
      - ``+test=reset_apb`` (per-slot writes cut at several frame phases, followed at once by
        a write and by a read, with read-back; seen to fail with the abandonment removed)
+   * - P1
+     - A macro clock gate of the RTL's size (ICGx1) driving the macro's 25 fF clock pin takes
+       about 127 ps at SS and 63 ps at FF, with a 271 ps transition past the macro's 227 ps
+       table. Behind the datapath gate's chains, whose west and east ends already led by only
+       25 to 29 ps at SS, the leads would have become −76 to −28 ps at SS, and the worst FF
+       input hold on the 1,596 macro inputs would have gone from +27.5 to about −19 ps.
+     - high
+     - The macro gates take the free-running clock ahead of ``u_cg_datapath`` (every access
+       implies the datapath enable), each is an ``ICGx5_ASAP7_75t_SL`` in the first free site
+       beside the macro's clock pin, and each macro's chain is tuned through its gate at SS and
+       FF from a tap of the free-running tree.
+     - the SRAM clock offsets and the FF input hold of the block report (``make
+       block-report``) on the release 1.2 layout; the bound check that an access implies the
+       datapath enable (``make sim``)
+   * - P2
+     - A word register has no single load condition: C0 word 0 (taps 0 to 5) loads at t = 9
+       and at the tap returns at t = 15, 16 and 17. Gated as one bank without its selects,
+       taps 0 to 3 would be clocked again at t = 17 and take the lane output, and the write at
+       t = 18 would store wrong taps in every frame.
+     - high
+     - A bank's gate opens on the union of its loads, and every field keeps its select.
+     - the locked bench's runs against the reference model (``make sim``, the sign-off's
+       bench check); the bound check of each word gate against its loads
+   * - P3
+     - Removing the hold selects of the roughly 3,050 gated flops saves 400 to 445 um² of
+       AO22 or AOI22 (the kit has no two-input multiplexer), 0.84 to 0.94 points of the
+       47,411 um² core, and would take the routed 53.34% to about 52.4%, under the band.
+     - medium
+     - The selects stay, and the gates alone save the clock power.
+     - ``make check-floorplan-routed`` on the release 1.2 layout (utilization inside 52.5% to
+       53.5%)
+   * - P4
+     - ``prdata`` has 32 flops, a synchronous ``presetn`` reset and one load per transfer, so
+       it would qualify for a bank gate, but bank gates are forced on only by the core reset.
+       With CTRL read and then ``presetn`` held low with ``rst_n`` high, ``prdata`` would keep
+       the value where the interface specification requires 0. Forcing such a gate on with
+       the core reset would add an unlisted crossing.
+     - medium
+     - The ``pclk`` domain has no bank gate (it draws about 0.01 mW), and each ``clk`` bank
+       gate with a flop that has a synchronous reset behind it (the drop counters') is forced
+       on by the core reset.
+     - ``+test=reset_apb`` of the locked bench; the bound check of the drop counters' gate,
+       whose expected pulses include the reset
+   * - P5
+     - The locked bench cannot see a gate held open: its enable tied high changes only power,
+       and release 1.1 caught 26 of 30 mutants against a bar of 85%.
+     - medium
+     - Bound checks in a bench file of their own (``tb/vechta_eq_gates.sv``): each gated
+       clock pulses in exactly the cycles where its macro is accessed or its bank loads, and
+       each access comes while the datapath gate is open. The sign-off's design check counts
+       a ``bind`` as the bench reaching inside the design (item ``bench/inside``, seen on this
+       file), so the file is not among the bench files of ``design.json``: the project's own
+       bench runs (``make sim``) compile it with the locked bench, and the sign-off's bench
+       and mutant runs do not see it. The mutant check replaces a mutant that only holds a
+       gate open by its proof that no output changes.
+     - ``make sim`` (every bench run with the bound checks); ``make gate-open-case`` (one
+       SRAM gate and one bank gate held open, each seen to fail the checks); the sign-off's
+       ``mutants`` check
    * - O1
      - Four identical instances need different antenna numbers, and the plan gave no place to
        set one.

@@ -322,34 +322,148 @@ have no reset, so a neighbouring instance keeps its traffic while this one is in
 Clock gates
 -----------
 
-Each clock gate is an ``eq_clock_gate`` (an ``ICGx1_ASAP7_75t_R`` named ``u_icg``) with its
-test enable on ``scan_en``. A gate stands only where the clock stops for long, and each is
-forced on while the core is in reset, because a flop without a reset pin clears only on a
-clock edge.
+Each clock gate is an ``eq_clock_gate`` (an ``ICGx1_ASAP7_75t_R`` named ``u_icg``, which the
+layout may give another size and threshold) with its test enable on ``scan_en``, so that the
+scan chains shift through every gate. A gate stands where the clock stops for long, in front
+of each SRAM, and in front of every ``clk`` register bank of 16 or more flops that loads in at
+most a quarter of the cycles. A bank is a register, or a few registers with the same loads,
+whose flops share one gate; its gate opens on the union of the loads of its flops, and every
+field keeps its own load select, because the fields of a bank load in different cycles and a
+field that does not load would otherwise take the data of one that does. A gate is built only
+where it saves more than it costs: its own clock pin and latch draw about 1 uW at 800 MHz, a
+flop's clock pin about 0.9 uW, so every bank of 16 flops or more that loads in a quarter of the
+cycles or less qualifies.
 
-.. list-table::
+The gates of the datapath, the echo search and the register file, and each bank gate in
+front of a flop with a synchronous reset, are forced on while the core is in reset, because
+a flop clears only on a clock edge. The SRAM gates are not: the sweep after reset opens each
+of them on every write. No other bank gate has a flop with a reset behind it.
+
+The ``pclk`` domain has no bank gate. It draws about 0.01 mW, and its read data register
+``prdata`` clears on the APB reset alone, which no core gate could follow (design review,
+P4).
+
+**SRAM gates.** Each ``eq_sram`` holds its macro's gate, ``u_cg_macro``, whose enable is the
+macro's ``ce``: it opens exactly in the cycles of an access. It takes the free-running clock
+ahead of ``u_cg_datapath``. Every access term of the three stores implies the datapath enable:
+a read or write of a frame needs the frame's record in ``valid_q`` (the pipeline is busy), a
+per-slot access needs ``slot_req`` or ``slot_busy_q`` (the pipeline is busy), and the sweep
+is itself a term of the enable. So the macro sees exactly the edges with ``ce`` high that it
+saw behind the datapath gate. The bound checks (section "Verification") assert the
+implication in every run. The macro's clock pin and its wire take a gate of about x5: the
+layout uses ``ICGx5_ASAP7_75t_SL`` (about 45 ps at SS), placed in the first free site beside
+the pin, and tunes the chain to the gate so that the pin still leads the flops by about 50 ps
+(section "Clock tree").
+
+**Bank gates.** The table lists every gate with its bank, flop count and enable, its duty on
+the sign-off workload (the cycles with the gate open in the 6,969 cycles of the run, from the
+bound checks' count in the four-state simulator, ``make gate-duty``; cycles with an unknown
+enable before the reset are not counted) and the power that it saves on the sign-off's power run
+(run record "Power recovery"). The datapath gate stays open through the whole workload, so the
+duty of a gate behind it is its duty over all cycles.
+
+.. list-table:: Clock gates
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 24 22 8 30 16
 
    * - Gate
+     - Bank
+     - Flops
      - Enabled while
-     - Clocks
+     - Workload duty
    * - ``u_cg_datapath``
+     - the stores, lanes, combine and restorer, and the store bank gates (2,615 flops)
+     - 3,560
      - the pipeline is busy (a frame within 64 cycles of its start, or a per-slot APB access
-       requested or under way), the input FIFO holds a sample, the sweep runs, or the core is
-       in reset
-     - the stores and their macros, the lanes, the combine, the restorer
+       requested or under way), the input FIFO holds a sample, the sweep runs, or the core
+       is in reset
+     - open throughout
    * - ``u_cg_echo``
-     - the echo search is busy or being started, or the core is in reset
      - ``eq_echo``
+     - 3,928
+     - the echo search is busy or being started, or the core is in reset
+     - 0
    * - ``u_cg_regs``
-     - CTRL, STEP, REF, IRQ_ENABLE, ECHO_CFG or ECHO_COUNT is written, or the core is in reset
-     - those six registers (45 flops)
+     - CTRL, STEP, REF, IRQ_ENABLE, LEVEL, ECHO_CFG, ECHO_COUNT
+     - 45
+     - one of them is written, or the core is in reset
+     - under 0.1%
+   * - ``u_cg_macro`` (6, one in each ``eq_sram``)
+     - the SRAM's clock pin
+     - macro
+     - the macro is accessed (``ce``)
+     - C0-C2, H0, P1 1,792 (25.7%); P0 2,176 (31.2%)
+   * - ``u_coef_store.g_bank[w].u_cg_word`` (6)
+     - coefficient word register w
+     - 240 (w = 0-4), 80 (w = 5)
+     - the word loads after its read, or one of its taps returns from the lanes
+     - 1,536 (22.0%); w = 5: 768 (11.0%)
+   * - ``u_hist_store.u_cg_new``, ``u_cg_old``
+     - history words ``new_q``, ``old_q``
+     - 192 each
+     - the word loads after its read
+     - 384 (5.5%) each
+   * - ``u_phase_store.u_cg_state``
+     - state word ``state_q``
+     - 242
+     - word 0 of P0 was read (frame and per-slot reads)
+     - 768 (11.0%)
+   * - ``u_phase_store.g_history[k].u_cg_history`` (3)
+     - older phase words ``history_q[k]``
+     - 208 each
+     - its word was read
+     - 384 (5.5%) each
+   * - ``u_phase_store.u_cg_error_frame``, ``u_cg_error_stream``
+     - ``error_frame_q``, ``error_stream_q``
+     - 24 each
+     - the state loads (``state_load``); the stream begins (``error_load``)
+     - 384 (5.5%) each
+   * - ``u_phase_store.u_cg_result``
+     - held result ``result_phase_q``, ``result_valid_q``, ``result_error_q``
+     - 37
+     - the restorer gives a result
+     - 384 (5.5%)
+   * - ``u_frame_ctrl.u_cg_records``
+     - frame records ``slot_q``, ``step_q``, ``reference_q``, ``adapt_q`` and ``sample_q``
+     - 96
+     - a frame boundary (``sample_q`` loads only at a started one)
+     - 418 (6.0%)
+   * - ``u_in_fifo.u_cg_entry``, ``u_res_fifo.u_cg_entry``
+     - FIFO entries
+     - 124, 136
+     - a push is accepted
+     - 384 (5.5%) each
+   * - ``u_regs.u_cg_answer``
+     - held answer ``core_rdata``, ``core_err``
+     - 33
+     - the settling time ends, a register access executes, or a per-slot access is
+       acknowledged
+     - 34 (0.5%)
+   * - ``u_regs.u_cg_drop_count``
+     - the three drop counters
+     - 48
+     - a drop below the ceiling, a clearing write, or the core is in reset
+     - 23 (0.3%)
 
-The cascade registers and the capture, the input and result FIFOs, the frame controller, the
-reset registers and the synchronizers run on the free-running clock, and so do the register
-file's handshake, held answer, IRQ_STATUS, drop counters and echo start. The FIFOs must,
-because a sample arrives and a result leaves while the pipeline may be idle.
+The bank gates hold 3,052 flops: the 2,615 of the stores' banks behind the datapath gate, and
+the 437 of the frame records, FIFO entries, held answer and drop counters on the free-running
+clock. The registers of 16 flops or more that have no gate load
+too often: the lanes' frame sums load in every stream cycle (16 of 16 while frames follow each
+other), and the pipeline registers of the lanes, the combine, the restorer and the phasors,
+the tap and regressor registers and the phase window load in every cycle. The banks behind
+the echo and register-file gates (the echo's banks and products, the configuration
+registers) already stop with those gates, and on the workload draw nothing, so a gate of their
+own would save nothing there. ``prdata`` is in the ``pclk`` domain.
+
+A gate opens on the union of its bank's loads, so the time from the enable's register to the
+gate's latch is one decode at most; the gates sit at the root of their banks, and the clock
+buffers behind a gate toggle only while it is open. The enable paths are timed at SS and FF
+like any other path.
+
+The cascade registers and the capture, the FIFO pointers, the frame controller's phase and
+valid flags, the reset registers and the synchronizers run on the free-running clock, and so
+do the register file's handshake, IRQ_STATUS and echo start. The FIFOs must, because a sample
+arrives and a result leaves while the pipeline may be idle.
 
 Crossings
 ---------
@@ -627,19 +741,29 @@ can balance the array, and 300 ps of insertion are budgeted. The kit's flow reac
 ps with an LVT BUFx12 tree at 52,000 cells. An RVT tree is 1.26 times slower at SS (55.1
 against 43.7 ps per BUFx12 stage), about 370 ps, and a gate stage adds 36 to 54 ps, which would
 give 410 to 430 ps. The tree is therefore built from LVT or SLVT buffers and gates on M5 to M7,
-from the pin at the middle of the north edge, with gates only where the clock stops for long.
+from the pin at the middle of the north edge, with gates where the clock stops for long and in
+front of the seldom-loaded banks (section "Clock gates"). A bank gate stands at the root of
+its bank: the tree builder gives each gate's output a tree of its own, so the buffers behind a
+gate toggle only while it is open.
 
 The port registers (W, E, the reset registers and the APB registers in the ``pclk`` domain)
 have their clock within 20 ps of the mean arrival at the port registers. Skew is measured over
 flip-flops, and the SRAM offset is reported beside it.
 
-The SRAM clock pins hang on the tree ahead of the flops, because the macros need 50 ps of
-input hold on 1,596 inputs (266 on each of the six macros), while their read path has time to
-spare. The tree aims each macro pin at 50 ps ahead of the flops' mean, and the hold repair
-buffers whatever input the offset leaves short. An earlier macro clock helps the input hold
-at FF and costs the setup into the macro at SS, so these two paths set the offset. The run
-records "Outline at 248.4 by 192.24 um", "Release 1.0" and "Release 1.1" measured them on the
-routed layout; the table gives the figures of release 1.1.
+The SRAM clock pins lead the flops, because the macros need 50 ps of input hold on 1,596
+inputs (266 on each of the six macros), while their read path has time to spare. Each pin
+hangs on its own clock gate (section "Clock gates"), and the gate's clock input is taken off
+the tree while the tree is built, since the tree builder would balance it like a flop's and
+the pin would then come a gate delay late. Once the tree stands, each gate gets a chain of
+buffers from the port, from a buffer on the port, or from a tap of the free-running tree
+(its buffer nets ahead of the first gates), and the start and length that put the macro pin,
+behind its gate, nearest 50 ps ahead of the flops' mean at SS and FF are kept. A chain from the
+port alone came 60 to 110 ps too early at SS with up to five buffers (first build of release
+1.2), because the gate's own 45 ps is far less than the tree and the datapath gate that the
+flops sit behind; the taps leave one to three buffers to go. The hold repair buffers whatever
+input the offset leaves short. An earlier macro clock helps the input hold at FF and costs the
+setup into the macro at SS, so these two paths set the offset. The table gives the figures of
+release 1.2 on the routed layout.
 
 .. list-table:: SRAM clock offset and the paths that bind it
    :header-rows: 1

@@ -60,3 +60,13 @@ reason = "held by the core while the acknowledge is high, and sampled only once 
 module = "eq_restorer"
 text = ["if (envelope_rounded > 4095) begin"]
 reason = "for any 12-bit output the vectoring X ends at most at 1.6468 x 8 x 2048 x sqrt(2) = 38156, so the rounded envelope is at most 2385 and the clamp at 4095 is never taken"
+
+# power on the sign-off workload at TT (specification, section "Clock gates"): the whole
+# block, and the SRAMs' fixed 18 mW plus at most 4.2 mW of their own Liberty power
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 22.2
