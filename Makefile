@@ -85,6 +85,19 @@ bench-sweep-case:
 	  echo "PASS bench-sweep-case: the bench fails with pclk at exactly 10 ns"; \
 	else echo "FAIL bench-sweep-case: the bench does not fail on its sweep check with pclk at exactly 10 ns, see $$dir"; exit 1; fi
 
+# Power of the last whole sign-off run by group, unit, gated bank and kind of clock gate, with
+# the gates and the buffers behind them read from the routed layout.
+.PHONY: power-split
+
+POWER_RUN ?= build/signoff/$(DESIGN)
+
+power-split: $(BUILD_DIR)/gds.stamp
+	@mkdir -p $(BUILD_DIR)/reports
+	@GATE_TREES=$(BUILD_DIR)/reports/gate_trees.txt $(CHECK_PNR) scripts/gate_trees.tcl > $(BUILD_DIR)/logs/gate_trees.log 2>&1 \
+		|| { tail -n 20 $(BUILD_DIR)/logs/gate_trees.log; echo "FAIL power-split: no gate trees"; exit 1; }
+	@python3 scripts/power_split.py $(POWER_RUN) --labels=$(DESIGN) --banks --trees=$(BUILD_DIR)/reports/gate_trees.txt \
+		| tee $(BUILD_DIR)/reports/power_split.txt
+
 # Duty of each clock gate on the workload, from the bound checks' counts: the figures of the
 # specification's table of gates.
 .PHONY: gate-duty

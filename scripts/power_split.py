@@ -5,7 +5,7 @@ Reads the sign-off's power instance table (power/instances.tsv of a sign-off run
 row per leaf instance with its internal, switching, leakage and total power in watts) and,
 when given, the run's report.json for the fixed SRAM power and the run's own group figures.
 
-    power_split.py RUN_DIR [RUN_DIR ...] [--labels A,B] [--banks]
+    power_split.py RUN_DIR [RUN_DIR ...] [--labels=A,B] [--banks] [--trees=FILE,FILE]
 
 Groups:
   macro          the SRAM macros by their Liberty (the fixed power per SRAM that the
@@ -16,6 +16,10 @@ Groups:
   combinational  the rest, fill, taps and decaps included (they draw nothing)
 Units are the top-level instance names (u_*), with the clock network, the repair and port
 buffers and the spare cells on rows of their own.
+
+With --trees, one file a run (an empty name for a run without one), the clock gates and the
+buffers behind each (scripts/gate_trees.tcl on the run's layout) give the power of each kind
+of gate: the gates themselves and the tree buffers behind them.
 
 With --banks the flip-flop power of each clock-gated bank of the specification's table of gates
 is given as well (the registers of release 1.1 and 1.2 carry different names for the
@@ -77,7 +81,43 @@ def unit_of(name, cell):
     return "(repair and port buffers)"
 
 
-def read_run(folder):
+# kinds of clock gate, by instance name
+GATE_KINDS = OrderedDict([
+    ("SRAM gates", r"\.u_cg_macro\."),
+    ("word-register gates", r"^u_(coef_store\.g_bank|hist_store\.u_cg_(new|old)|phase_store\.(u_cg_state|g_history))"),
+    ("per-frame stage gates", r"^u_(phase_store\.u_cg_(error|result)|frame_ctrl\.u_cg_records)"),
+    ("FIFO entry gates", r"^u_(in|res)_fifo\.u_cg_entry"),
+    ("register-file bank gates", r"^u_regs\.u_cg_(answer|drop)"),
+    ("datapath, echo and register gates", r"^u_cg_(datapath|echo|regs)\."),
+])
+
+
+def read_trees(path):
+    kinds = {}
+    if not path:
+        return kinds
+    table = Path(path)
+    if not table.is_file():
+        sys.exit(f"FAIL {table}: no gate tree list")
+    for number, line in enumerate(table.read_text().splitlines(), start=1):
+        fields = line.split()
+        if len(fields) >= 2 and fields[0] == "gate":
+            gate = fields[1].replace("\\", "")
+            members = [gate]
+        elif len(fields) == 3 and fields[0] == "buffer":
+            gate = fields[1].replace("\\", "")
+            members = [fields[2].replace("\\", "")]
+        else:
+            sys.exit(f"FAIL {table}:{number}: unread line {line!r}")
+        kind = next((kind for kind, pattern in GATE_KINDS.items() if re.search(pattern, gate)), None)
+        if kind is None:
+            sys.exit(f"FAIL {table}:{number}: gate {gate} of no known kind")
+        for member in members:
+            kinds[member] = kind
+    return kinds
+
+
+def read_run(folder, trees=""):
     folder = Path(folder)
     table = folder / "power" / "instances.tsv"
     if not table.is_file():
@@ -86,6 +126,8 @@ def read_run(folder):
     units = defaultdict(lambda: defaultdict(float))
     banks = defaultdict(float)
     bank_flops = defaultdict(int)
+    gate_kinds = read_trees(trees)
+    behind = defaultdict(float)
     with table.open() as handle:
         reader = csv.reader(handle, delimiter="\t")
         header = next(reader)
@@ -102,6 +144,8 @@ def read_run(folder):
             group = group_of(name, cell)
             groups[group] += total
             units[unit_of(name, cell)][group] += total
+            if name in gate_kinds:
+                behind[gate_kinds[name]] += total
             if group == "sequential":
                 for bank, pattern in BANKS.items():
                     if re.match(pattern, name):
@@ -113,7 +157,7 @@ def read_run(folder):
     if report.is_file():
         figures = json.loads(report.read_text()).get("figures", {})
     return {"groups": groups, "units": units, "banks": banks, "bank_flops": bank_flops,
-            "figures": figures}
+            "figures": figures, "behind": behind, "trees": bool(gate_kinds)}
 
 
 def main(argv):
@@ -125,10 +169,14 @@ def main(argv):
             labels = arg.split("=", 1)[1].split(",")
     if not folders:
         sys.exit(__doc__)
+    trees = [""] * len(folders)
+    for arg in argv:
+        if arg.startswith("--trees="):
+            trees = arg.split("=", 1)[1].split(",")
     labels = labels or [Path(folder).name for folder in folders]
-    if len(labels) != len(folders):
-        sys.exit("FAIL one label for each run folder")
-    runs = [read_run(folder) for folder in folders]
+    if len(labels) != len(folders) or len(trees) != len(folders):
+        sys.exit("FAIL one label and one tree list (or an empty name) for each run folder")
+    runs = [read_run(folder, tree) for folder, tree in zip(folders, trees)]
     failed = False
 
     width = max(12, *(len(label) for label in labels))
@@ -182,6 +230,14 @@ def main(argv):
         for bank in BANKS:
             print(f"{bank:<28}" + "".join(
                 f"{run['banks'][bank]:>{width + 2}.3f} ({run['bank_flops'][bank]:>4})" for run in runs))
+    if any(run["trees"] for run in runs):
+        print()
+        print("Clock gates and the tree buffers behind them, mW")
+        print(f"{'kind':<36}" + "".join(f"{label:>{width + 2}}" for label in labels))
+        for kind in GATE_KINDS:
+            print(f"{kind:<36}" + "".join(
+                f"{run['behind'][kind]:>{width + 2}.3f}" if run["trees"] else f"{'-':>{width + 2}}"
+                for run in runs))
     if failed:
         print("FAIL power split: the groups do not add up to the run's figures")
         return 1
