@@ -98,6 +98,33 @@ power-split: $(BUILD_DIR)/gds.stamp
 	@python3 scripts/power_split.py $(POWER_RUN) --labels=$(DESIGN) --banks --trees=$(BUILD_DIR)/reports/gate_trees.txt \
 		| tee $(BUILD_DIR)/reports/power_split.txt
 
+# A SLOT_CFG restart written during a slot's first frame after the sweep, which must be carried
+# out by the next frame (design review P6). The case runs the bench on a copy of the RTL with
+# the sweep's initial flag on the restart bit, where the check must fail.
+.PHONY: restart-first-frame restart-first-frame-case
+
+# $(call restart_first_frame,rtl folder,work folder)
+define restart_first_frame
+mkdir -p $(2); \
+{ grep '^rtl/' tb/bench.f | sed "s|^rtl/|$(1)/|"; echo tb/models/fakeram7_256x256.sv; \
+  echo tb/models/ICGx1_ASAP7_75t_R.sv; echo tests/restart_first_frame/restart_first_frame_tb.sv; } > $(2)/files.f; \
+$(call SIM_RUN,$(2)/files.f,restart_first_frame_tb,) > $(2)/run.log 2>&1; code=$$?; \
+grep -E '^(PASS|FAIL) restart-first-frame' $(2)/run.log; \
+[ $$code -eq 0 ] && grep -q '^PASS restart-first-frame' $(2)/run.log && ! grep -q '^FAIL' $(2)/run.log
+endef
+
+restart-first-frame:
+	@$(call restart_first_frame,rtl,$(CHECK_DIR)/restart_first_frame)
+
+restart-first-frame-case:
+	@dir=$(CHECK_DIR)/restart_first_frame_case; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	patch -s -p1 -d $$dir < tests/cases/initial_flag_as_restart.patch || { echo "FAIL restart-first-frame-case: the patch does not apply"; exit 1; }; \
+	if ( $(call restart_first_frame,$$dir/rtl,$$dir) ); then \
+	  echo "FAIL restart-first-frame-case: the check passes on tests/cases/initial_flag_as_restart.patch"; exit 1; \
+	elif grep -q 'restart written during the first frame was lost' $$dir/run.log; then \
+	  echo "PASS restart-first-frame-case: the check fails on tests/cases/initial_flag_as_restart.patch"; \
+	else echo "FAIL restart-first-frame-case: the check fails for another reason, see $$dir/run.log"; exit 1; fi
+
 # Duty of each clock gate on the workload, from the bound checks' counts: the figures of the
 # specification's table of gates.
 .PHONY: gate-duty
@@ -467,6 +494,8 @@ ci-function:
 ci-gates:
 	$(MAKE) --no-print-directory sim
 	$(MAKE) --no-print-directory gate-open-case
+	$(MAKE) --no-print-directory restart-first-frame
+	$(MAKE) --no-print-directory restart-first-frame-case
 
 ci-flow: check-place
 

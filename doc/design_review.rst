@@ -10,7 +10,9 @@ plan. The table keeps each finding with the bench run, check or run record that 
 
 P1 to P5 came from a reading of the plan's power recovery before release 1.2, worked by
 reading and arithmetic from the release 1.1 power report; the plan was fixed as each entry
-says before the RTL changed.
+says before the RTL changed. P6 came from a reading of the change to the initialization
+sweep, made after the first build of release 1.2 missed the SRAM power goal. Its failing case
+was run as a directed simulation on both versions of the RTL before the fix.
 
 R11 and R12 came from a second reading of the plan after the RTL freeze. Each was turned
 into a directed bench run and run on the design as it then stood. R11 failed there and was
@@ -214,6 +216,22 @@ covered it.
      - ``make sim`` (every bench run with the bound checks); ``make gate-open-case`` (one
        SRAM gate and one bank gate held open, each seen to fail the checks); the sign-off's
        ``mutants`` check
+   * - P6
+     - The SRAM gates left the SRAMs' own power at 4.257 mW on the first build, over the
+       4.2 mW goal: the access count alone gave a floor of 4.21 mW, because the 256-cycle
+       initialization sweep wrote every SRAM in every cycle (1,536 of 11,136 clock pulses of
+       the workload run). With the sweep cut to the state words, each marked with a pending
+       restart (bit 241), a SLOT_CFG restart written during a slot's first frame was merged
+       into that restart and lost, and the slot's later results differed from release 1.1's
+       (from (0, 0) to (−42, 240) on a directed run).
+     - medium
+     - The sweep writes only the state words (phase macro 0, even addresses), each with an
+       initial flag of its own (bit 242) that the slot's first enabled frame treats as a
+       restart and clears. A requested restart (bit 241) is cleared only by a frame that found
+       it set, so a request made during the first frame is carried out by the next.
+     - ``make restart-first-frame`` (seen to fail with the flag on bit 241,
+       ``make restart-first-frame-case``); the locked bench's runs from random and all-ones
+       starts of the SRAMs; ``make four-state``; the sign-off's ``goals``
    * - O1
      - Four identical instances need different antenna numbers, and the plan gave no place to
        set one.

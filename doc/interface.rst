@@ -345,10 +345,11 @@ LEVEL (L) and CTRL are shared by all slots. A frame uses the values of STEP, REF
 force in the cycle in which its sample leaves the input FIFO, and a later write does not
 change them for that frame.
 
-After the initialization sweep each slot holds w[8·FF_LANES] = (2^18, 0), that is 1.0 at
-the centre feedforward tap, and zero in all other taps, in the input history and in the
-stored error. Every phase of the history is invalid, d = 1, the slot is enabled and no restart
-is pending. This is the slot's initial state.
+The slot's initial state is w[8·FF_LANES] = (2^18, 0), that is 1.0 at the centre feedforward
+tap, and zero in all other taps, in the input history and in the stored error, with every
+phase of the history invalid, d = 1 and the slot enabled. After the initialization sweep each
+slot is in its initial state with no restart pending: its first enabled frame starts from the
+initial state (see Initial contents).
 
 A restart is requested by a SLOT_CFG write with the restart bit set. The next frame of the
 slot that finds the slot enabled carries it out: it replaces the slot's taps, input history
@@ -978,6 +979,11 @@ Phase history and state
    * - 0, word 0 (2s)
      - [241]
      - restart pending
+   * - 0, word 0 (2s)
+     - [242]
+     - initial flag: the slot's taps, input history, stored error and older phase words are
+       taken at their initial values (set by the sweep, cleared by the slot's first enabled
+       frame)
    * - 0, word 1 (2s + 1)
      - [12j + 11 : 12j], [192 + j]
      - p(n − 17 − j) and its valid flag, j = 0 to 15
@@ -1046,7 +1052,15 @@ access never meets them and never splits the late read-modify-write.
 Initial contents
 ----------------
 
-The initialization sweep writes all addresses of all macros. A slot's words then hold:
+The initialization sweep writes only the state words (phase macro 0, word 0 of every slot),
+each with delay 1, enable 1 and the initial flag, and no other word, so the other words keep
+whatever they held. The slot's first enabled frame finds the initial flag and starts from the
+initial values below in place of what it reads, as a restart does: it clears every valid
+flag, its write-backs store the values it then computes, and its late write clears the flag,
+so nothing that a word held before is used. The flag is not a restart request. A restart
+written during that frame is carried out by the next frame of the slot, as after the sweep of
+release 1.1, which wrote every word. Frames of a disabled slot read only and leave the flag.
+The initial values are:
 
 .. list-table::
    :header-rows: 1
@@ -1062,10 +1076,10 @@ The initialization sweep writes all addresses of all macros. A slot's words then
      - w[24] = 0x40000 in I, in word 5 bits [59:40], everything else 0
    * - input history
      - 0
-   * - phase macro 0, word 0
-     - bits 192 and 200 set (delay 1, enable 1), everything else 0
+   * - phase macro 0, word 0, as the sweep writes it
+     - bits 192, 200 and 242 set (delay 1, enable 1, initial flag), everything else 0
    * - all other phase words
-     - 0
+     - not written by the sweep; every phase is taken as invalid by the restart
 
 Resets
 ======
@@ -1093,10 +1107,11 @@ During the core reset:
 * the W, M and E registers keep running, so ``east_smp`` and ``east_res`` still follow the
   west inputs three cycles later, and no local result is inserted.
 
-From edge b + 2 the initialization sweep writes one address of each macro per cycle, which
-restores all slots to their initial state and SLOT_CFG to delay 1 and enable 1. The last
-address is written at edge b + 257, and the core is ready from that edge on, with the frame
-phase starting at 0. A sample on ``west_smp`` in the first cycle after the reset ends, or at
+From edge b + 2 the initialization sweep steps through the 256 addresses, one per cycle, and
+writes the state word of each slot, which returns SLOT_CFG to delay 1 and enable 1 and all
+slots to their initial state (see Initial contents). The last address is
+reached at edge b + 257, and the core is ready from that edge on, with the frame phase
+starting at 0. A sample on ``west_smp`` in the first cycle after the reset ends, or at
 any time before the core is ready, is not captured. The datapath has no reset and runs during
 the sweep, but no result is pushed into the result FIFO and no envelope reaches the echo
 search before the core is ready.

@@ -314,8 +314,14 @@ reset pin.
 The core reset pin ``rst_n`` is registered twice at the top (``rst_pin_q``, ``rst_core_q``,
 neither with a reset), and ``rst_core_q`` is the core's reset. The core therefore enters reset
 two cycles after the pin falls and leaves it two cycles after the pin rises. It then runs the
-initialization sweep, which writes all addresses of all macros with their initial values in
-256 cycles. No sample is captured and APB accesses are refused until the sweep is done. The
+initialization sweep, which steps through the 256 addresses in 256 cycles and writes each
+slot's state word in phase macro 0 with an initial flag. The slot's first enabled frame
+treats the flag as a restart, which gives the taps, histories, stored error and phase flags
+their initial values in place of the words it reads, so the other words and macros need no
+sweep. The flag is kept apart from a requested restart (bit 241), so that a restart written
+during that frame is still carried out by the next one (design review P6). Up to release 1.1
+the sweep wrote every address of all six macros. No sample is captured and
+APB accesses are refused until the sweep is done. The
 APB reset ``presetn`` is used directly by ``eq_apb``. The W, M and E registers of the cascade
 have no reset, so a neighbouring instance keeps its traffic while this one is in reset.
 
@@ -336,8 +342,8 @@ cycles or less qualifies.
 
 The gates of the datapath, the echo search and the register file, and each bank gate in
 front of a flop with a synchronous reset, are forced on while the core is in reset, because
-a flop clears only on a clock edge. The SRAM gates are not: the sweep after reset opens each
-of them on every write. No other bank gate has a flop with a reset behind it.
+a flop clears only on a clock edge. The SRAM gates are not: no flop stands behind them, and the
+sweep after reset opens the gate of phase macro 0 on each of its writes. No other bank gate has a flop with a reset behind it.
 
 The ``pclk`` domain has no bank gate. It draws about 0.01 mW, and its read data register
 ``prdata`` clears on the APB reset alone, which no core gate could follow (design review,
@@ -347,8 +353,8 @@ P4).
 macro's ``ce``: it opens exactly in the cycles of an access. It takes the free-running clock
 ahead of ``u_cg_datapath``. Every access term of the three stores implies the datapath enable:
 a read or write of a frame needs the frame's record in ``valid_q`` (the pipeline is busy), a
-per-slot access needs ``slot_req`` or ``slot_busy_q`` (the pipeline is busy), and the sweep
-is itself a term of the enable. So the macro sees exactly the edges with ``ce`` high that it
+per-slot access needs ``slot_req`` or ``slot_busy_q`` (the pipeline is busy), and the sweep,
+which writes phase macro 0, is itself a term of the enable. So the macro sees exactly the edges with ``ce`` high that it
 saw behind the datapath gate. The bound checks (section "Verification") assert the
 implication in every run. The macro's clock pin and its wire take a gate of about x5: the
 layout uses ``ICGx5_ASAP7_75t_SL`` (about 45 ps at SS), placed in the first free site beside
@@ -372,7 +378,7 @@ duty of a gate behind it is its duty over all cycles.
      - Enabled while
      - Workload duty
    * - ``u_cg_datapath``
-     - the stores, lanes, combine and restorer, and the store bank gates (2,615 flops)
+     - the stores, lanes, combine and restorer, and the store bank gates (2,616 flops)
      - 3,560
      - the pipeline is busy (a frame within 64 cycles of its start, or a per-slot APB access
        requested or under way), the input FIFO holds a sample, the sweep runs, or the core
@@ -385,14 +391,14 @@ duty of a gate behind it is its duty over all cycles.
      - 0
    * - ``u_cg_regs``
      - CTRL, STEP, REF, IRQ_ENABLE, LEVEL, ECHO_CFG, ECHO_COUNT
-     - 45
+     - 57
      - one of them is written, or the core is in reset
      - under 0.1%
    * - ``u_cg_macro`` (6, one in each ``eq_sram``)
      - the SRAM's clock pin
      - macro
      - the macro is accessed (``ce``)
-     - C0-C2, H0, P1 1,792 (25.7%); P0 2,176 (31.2%)
+     - C0-C2, H0, P1 1,536 (22.0%); P0 2,048 (29.4%)
    * - ``u_coef_store.g_bank[w].u_cg_word`` (6)
      - coefficient word register w
      - 240 (w = 0-4), 80 (w = 5)
@@ -405,7 +411,7 @@ duty of a gate behind it is its duty over all cycles.
      - 384 (5.5%) each
    * - ``u_phase_store.u_cg_state``
      - state word ``state_q``
-     - 242
+     - 243
      - word 0 of P0 was read (frame and per-slot reads)
      - 768 (11.0%)
    * - ``u_phase_store.g_history[k].u_cg_history`` (3)
@@ -445,7 +451,7 @@ duty of a gate behind it is its duty over all cycles.
      - a drop below the ceiling, a clearing write, or the core is in reset
      - 23 (0.3%)
 
-The bank gates hold 3,052 flops: the 2,615 of the stores' banks behind the datapath gate, and
+The bank gates hold 3,053 flops: the 2,616 of the stores' banks behind the datapath gate, and
 the 437 of the frame records, FIFO entries, held answer and drop counters on the free-running
 clock. The registers of 16 flops or more that have no gate load
 too often: the lanes' frame sums load in every stream cycle (16 of 16 while frames follow each

@@ -8,9 +8,6 @@ module eq_coef_store
   input  logic                        free_clk,
   input  logic                        test_enable,
 
-  input  logic                        init_active,
-  input  logic [7:0]                  init_addr,
-
   input  logic [3:0]                  frame_phase,
   input  logic [3:0]                  frame_valid,
   input  logic [3:0]                  frame_enable,
@@ -201,17 +198,15 @@ module eq_coef_store
   end
 
   // macros, at most one access each per cycle
+  // The initialization sweep does not write them: a slot's first enabled frame carries out
+  // the restart that the sweep leaves pending in its state word, streams the initial taps in
+  // place of the words it reads, and writes the updated taps back.
   for (genvar k = 0; k < MACROS; k++) begin : g_macro
     always_comb begin
-      macro_ce[k] = init_active || read_now[2*k] || read_now[2*k+1] || write_now[2*k] || write_now[2*k+1];
-      macro_we[k] = init_active || write_now[2*k] || write_now[2*k+1];
-      if (init_active) begin
-        macro_addr[k] = init_addr;
-        macro_wdata[k] = INITIAL_IMAGE[256 * (2 * k + int'(init_addr[0])) +: 256];
-      end else begin
-        macro_addr[k] = word_addr[2*k] | word_addr[2*k+1];
-        macro_wdata[k] = image_kept[256 * (2 * k + int'(write_now[2*k+1])) +: 256];
-      end
+      macro_ce[k] = read_now[2*k] || read_now[2*k+1] || write_now[2*k] || write_now[2*k+1];
+      macro_we[k] = write_now[2*k] || write_now[2*k+1];
+      macro_addr[k] = word_addr[2*k] | word_addr[2*k+1];
+      macro_wdata[k] = image_kept[256 * (2 * k + int'(write_now[2*k+1])) +: 256];
     end
 
     eq_sram u_sram (

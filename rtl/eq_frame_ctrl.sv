@@ -9,7 +9,6 @@ module eq_frame_ctrl
 
   output logic        ready,
   output logic        init_active,
-  output logic [7:0]  init_addr,
   output logic        pipeline_busy,
 
   input  logic        fifo_not_empty,
@@ -30,6 +29,7 @@ module eq_frame_ctrl
 
   input  logic        state_enable,
   input  logic        state_restart,
+  input  logic        state_requested,
   output logic        state_load,
   output logic        window_load,
   output logic        error_load,
@@ -48,6 +48,7 @@ module eq_frame_ctrl
   output logic [7:0]  phase_addr [2],
   output logic        phase_write_late,
   output logic        phase_late_restart,
+  output logic        phase_late_requested,
   output logic        phase_write_slot,
 
   input  logic        slot_req,
@@ -133,6 +134,7 @@ module eq_frame_ctrl
   logic [AGES-1:0] valid_q;
   logic [AGES-1:0] enable_q;
   logic [AGES-1:0] restart_q;
+  logic [AGES-1:0] requested_q;
   logic [AGES-1:0] adapt_q;
   logic [6:0]  slot_q [AGES];
   logic [3:0]  step_q [AGES];
@@ -180,7 +182,6 @@ module eq_frame_ctrl
   end
 
   assign init_active = init_q && rst_n;
-  assign init_addr = init_addr_q;
   assign ready = ready_q;
 
   // frame phase
@@ -238,12 +239,15 @@ module eq_frame_ctrl
       for (int a = AGES - 1; a > 0; a--) begin
         enable_q[a] <= enable_q[a-1];
         restart_q[a] <= restart_q[a-1];
+        requested_q[a] <= requested_q[a-1];
       end
       enable_q[0] <= 1'b0;
       restart_q[0] <= 1'b0;
+      requested_q[0] <= 1'b0;
     end else if (state_load) begin
       enable_q[0] <= state_enable;
       restart_q[0] <= state_restart;
+      requested_q[0] <= state_requested;
     end
   end
 
@@ -338,10 +342,12 @@ module eq_frame_ctrl
   assign slot_read = ready_q && slot_req && !slot_busy_q && phase_q == SLOT_READ_PHASE;
   assign slot_write_now = slot_busy_q && slot_write && phase_q == SLOT_WRITE_PHASE;
 
+  // The initialization sweep writes only the state words (macro 0, even addresses), each with
+  // a restart pending; the slot's first enabled frame carries out that restart.
   always_comb begin
-    phase_ce[0] = init_active || read_state || read_history || shift_write || late_read || late_write
-               || slot_read || slot_write_now;
-    phase_we[0] = init_active || shift_write || late_write || slot_write_now;
+    phase_ce[0] = (init_active && !init_addr_q[0]) || read_state || read_history || shift_write || late_read
+               || late_write || slot_read || slot_write_now;
+    phase_we[0] = (init_active && !init_addr_q[0]) || shift_write || late_write || slot_write_now;
     phase_addr[0] = '0;
     if (init_active) begin
       phase_addr[0] = init_addr_q;
@@ -357,17 +363,14 @@ module eq_frame_ctrl
   end
 
   always_comb begin
-    phase_ce[1] = init_active || read_state || read_history || shift_write || shift_write_last;
-    phase_we[1] = init_active || shift_write || shift_write_last;
-    if (init_active) begin
-      phase_addr[1] = init_addr_q;
-    end else begin
-      phase_addr[1] = {slot_q[0], read_history || shift_write_last};
-    end
+    phase_ce[1] = read_state || read_history || shift_write || shift_write_last;
+    phase_we[1] = shift_write || shift_write_last;
+    phase_addr[1] = {slot_q[0], read_history || shift_write_last};
   end
 
   assign phase_write_late = late_write;
   assign phase_late_restart = restart_q[LATE_AGE];
+  assign phase_late_requested = requested_q[LATE_AGE];
   assign phase_write_slot = slot_write_now;
 
   // per-slot access: read in one free cycle, write back two cycles later

@@ -6,9 +6,6 @@ module eq_hist_store #(
   input  logic                     free_clk,
   input  logic                     test_enable,
 
-  input  logic                     init_active,
-  input  logic [7:0]               init_addr,
-
   input  logic [3:0]               frame_phase,
   input  logic [3:0]               frame_valid,
   input  logic [3:0]               frame_enable,
@@ -76,13 +73,13 @@ module eq_hist_store #(
   assign write_new = frame_valid[WRITE_NEW_AGE] && frame_enable[WRITE_NEW_AGE] && frame_phase == WRITE_NEW_PHASE;
   assign write_old = frame_valid[WRITE_OLD_AGE] && frame_enable[WRITE_OLD_AGE] && frame_phase == WRITE_OLD_PHASE;
 
+  // The initialization sweep does not write the macro: a slot's first enabled frame carries
+  // out the restart that the sweep leaves pending, and clears the words in place of the read.
   always_comb begin
-    macro_ce = init_active || read_new || read_old || write_new || write_old;
-    macro_we = init_active || write_new || write_old;
+    macro_ce = read_new || read_old || write_new || write_old;
+    macro_we = write_new || write_old;
     macro_addr = '0;
-    if (init_active) begin
-      macro_addr = init_addr;
-    end else if (read_new) begin
+    if (read_new) begin
       macro_addr = {frame_slot[READ_NEW_AGE], 1'b0};
     end else if (read_old) begin
       macro_addr = {frame_slot[READ_OLD_AGE], 1'b1};
@@ -158,13 +155,11 @@ module eq_hist_store #(
     // shifted words, x(n - 16l) enters at sample 1
     always_comb begin
       macro_wdata[l] = '0;
-      if (!init_active) begin
-        for (int j = 1; j <= 8; j++) begin
-          if (write_new) begin
-            macro_wdata[l][24 * (j % 8) +: 24] = sample[l][j-1];
-          end else begin
-            macro_wdata[l][24 * (j % 8) +: 24] = sample[l][j+7];
-          end
+      for (int j = 1; j <= 8; j++) begin
+        if (write_new) begin
+          macro_wdata[l][24 * (j % 8) +: 24] = sample[l][j-1];
+        end else begin
+          macro_wdata[l][24 * (j % 8) +: 24] = sample[l][j+7];
         end
       end
     end

@@ -13,12 +13,14 @@ module eq_phase_store
   input  logic               write_late,
   input  logic               write_slot,
   input  logic               late_restart,
+  input  logic               late_requested,
 
   input  logic               state_load,
   input  logic               window_load,
   input  logic               error_load,
   output logic               state_enable,
   output logic               state_restart,
+  output logic               state_requested,
   output logic [23:0]        frame_error,
 
   input  logic               restorer_valid,
@@ -46,13 +48,18 @@ module eq_phase_store
   localparam int ERROR_LSB = 201;
   localparam int STATE_VALID_LSB = 225;
   localparam int RESTART_BIT = 241;
-  localparam int STATE_TOP = RESTART_BIT;
+  localparam int INITIAL_BIT = 242;
+  localparam int STATE_TOP = INITIAL_BIT;
 
   // valid flags of the older words, one per phase
   localparam int VALID_LSB = 192;
   localparam int HISTORY_TOP = VALID_LSB + 15;
 
-  localparam logic [255:0] INITIAL_STATE = 256'(1) << ENABLE_BIT | 256'(1) << DELAY_LSB;
+  // The sweep writes only the state word: enabled, delay 1 and the initial flag, which makes
+  // the slot's first enabled frame start from the initial state in place of the words and
+  // macros that the sweep leaves unwritten. The flag is kept apart from a requested restart,
+  // so that a request made during that frame is still carried out by the next one.
+  localparam logic [255:0] INITIAL_STATE = 256'(1) << INITIAL_BIT | 256'(1) << ENABLE_BIT | 256'(1) << DELAY_LSB;
 
   logic [255:0] macro_wdata [2];
   logic [255:0] macro_rdata [2];
@@ -166,7 +173,8 @@ module eq_phase_store
 
   // state of the frame
   assign state_enable = state_q[ENABLE_BIT];
-  assign state_restart = state_q[RESTART_BIT];
+  assign state_restart = state_q[RESTART_BIT] || state_q[INITIAL_BIT];
+  assign state_requested = state_q[RESTART_BIT];
   assign delay = state_q[DELAY_LSB +: 6];
 
   // A restarting frame drops the error and the valid flags that it has read early. Its own
@@ -240,7 +248,8 @@ module eq_phase_store
     end else begin
       if (write_late) begin
         // new phase, its flag and error, the rest as re-read less a restart carried out
-        macro_wdata[0][STATE_TOP:0] = {state_q[RESTART_BIT] && !late_restart,
+        macro_wdata[0][STATE_TOP:0] = {state_q[INITIAL_BIT] && !late_restart,
+                                       state_q[RESTART_BIT] && !late_requested,
                                        state_q[239:STATE_VALID_LSB] & {15{!late_restart}},
                                        result_valid_q,
                                        result_error_q,
@@ -248,7 +257,8 @@ module eq_phase_store
                                        state_q[179:0],
                                        result_phase_q};
       end else if (write_slot) begin
-        macro_wdata[0][STATE_TOP:0] = {state_q[RESTART_BIT] || slot_wrestart,
+        macro_wdata[0][STATE_TOP:0] = {state_q[INITIAL_BIT],
+                                       state_q[RESTART_BIT] || slot_wrestart,
                                        state_q[240:ERROR_LSB],
                                        slot_wenable,
                                        state_q[199:198],

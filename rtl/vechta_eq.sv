@@ -98,7 +98,6 @@ module vechta_eq #(
 
   logic ready;
   logic init_active;
-  logic [7:0] init_addr;
   logic pipeline_busy;
   logic in_fifo_not_empty;
 
@@ -251,6 +250,7 @@ module vechta_eq #(
   logic [23:0] frame_sample;
   logic        state_enable;
   logic        state_restart;
+  logic        state_requested;
   logic        state_load;
   logic        window_load;
   logic        error_load;
@@ -266,6 +266,7 @@ module vechta_eq #(
   logic [7:0]  phase_addr [2];
   logic        phase_write_late;
   logic        phase_late_restart;
+  logic        phase_late_requested;
   logic        phase_write_slot;
 
   eq_frame_ctrl #(
@@ -276,7 +277,6 @@ module vechta_eq #(
     .rst_n              (core_rst_n),
     .ready              (ready),
     .init_active        (init_active),
-    .init_addr          (init_addr),
     .pipeline_busy      (pipeline_busy),
     .fifo_not_empty     (in_fifo_not_empty),
     .fifo_data          (in_fifo_data),
@@ -293,6 +293,7 @@ module vechta_eq #(
     .frame_sample       (frame_sample),
     .state_enable       (state_enable),
     .state_restart      (state_restart),
+    .state_requested    (state_requested),
     .state_load         (state_load),
     .window_load        (window_load),
     .error_load         (error_load),
@@ -307,7 +308,8 @@ module vechta_eq #(
     .phase_we           (phase_we),
     .phase_addr         (phase_addr),
     .phase_write_late   (phase_write_late),
-    .phase_late_restart (phase_late_restart),
+    .phase_late_restart   (phase_late_restart),
+    .phase_late_requested (phase_late_requested),
     .phase_write_slot   (phase_write_slot),
     .slot_req           (slot_req),
     .slot_write         (slot_write),
@@ -339,8 +341,6 @@ module vechta_eq #(
     .clk           (gclk_datapath),
     .free_clk      (clk),
     .test_enable   (scan_en),
-    .init_active   (init_active),
-    .init_addr     (init_addr),
     .frame_phase   (frame_phase),
     .frame_valid   (frame_valid),
     .frame_enable  (frame_enable),
@@ -358,8 +358,6 @@ module vechta_eq #(
     .clk           (gclk_datapath),
     .free_clk      (clk),
     .test_enable   (scan_en),
-    .init_active   (init_active),
-    .init_addr     (init_addr),
     .frame_phase   (frame_phase),
     .frame_valid   (frame_valid),
     .frame_enable  (frame_enable),
@@ -381,11 +379,13 @@ module vechta_eq #(
     .write_late     (phase_write_late),
     .write_slot     (phase_write_slot),
     .late_restart   (phase_late_restart),
+    .late_requested (phase_late_requested),
     .state_load     (state_load),
     .window_load    (window_load),
     .error_load     (error_load),
     .state_enable   (state_enable),
     .state_restart  (state_restart),
+    .state_requested (state_requested),
     .frame_error    (frame_error),
     .restorer_valid (restorer_valid),
     .restorer_adapt (restorer_adapt),
