@@ -118,18 +118,8 @@ module eq_coef_store
     return 1'b1;
   endfunction
 
-  // a tap lies inside one word, so that each word register is a bank of its own
-  function automatic bit taps_in_words();
-    for (int i = 0; i < TAPS; i++) begin
-      if (tap_offset(i) / 256 != (tap_offset(i) + TAP_BITS - 1) / 256) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
   localparam bit SCHEDULE_OK = schedule_ok();
-  localparam bit TAPS_IN_WORDS = taps_in_words();
+
   localparam logic [IMAGE_BITS-1:0] IMAGE_MASK = image_mask();
   localparam logic [IMAGE_BITS-1:0] INITIAL_IMAGE = initial_image();
   localparam logic [3:0] SELECT_BASE = 4'((STREAM_START - 1) % FRAME);
@@ -139,7 +129,6 @@ module eq_coef_store
 
   initial begin
     assert (SCHEDULE_OK) else $error("coefficient macro schedule conflict");
-    assert (TAPS_IN_WORDS) else $error("a tap crosses a word boundary");
   end
 
   logic [WORDS-1:0] read_now;
@@ -253,9 +242,12 @@ module eq_coef_store
       if (load_now[w]) begin
         word_q <= macro_rdata[w/2];
       end
+      // a tap that straddles two words (FF_LANES = 3) loads its part in each
       for (int i = 0; i < TAPS; i++) begin
-        if (tap_in_word(i, w) && update_now[i]) begin
-          word_q[tap_offset(i) - 256 * w +: TAP_BITS] <= tap_out[TAP_BITS * (i % LANES) +: TAP_BITS];
+        for (int b = 0; b < TAP_BITS; b++) begin
+          if ((tap_offset(i) + b) / 256 == w && update_now[i]) begin
+            word_q[tap_offset(i) + b - 256 * w] <= tap_out[TAP_BITS * (i % LANES) + b];
+          end
         end
       end
     end
