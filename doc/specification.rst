@@ -415,7 +415,7 @@ duty of a gate behind it is its duty over all cycles.
      - word 0 of P0 was read (frame and per-slot reads)
      - 768 (11.0%)
    * - ``u_phase_store.g_history[k].u_cg_history`` (3)
-     - older phase words ``history_q[k]``
+     - older phase words ``g_history[k].word_q`` (``history_q[k]``)
      - 208 each
      - its word was read
      - 384 (5.5%) each

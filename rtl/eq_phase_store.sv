@@ -68,7 +68,7 @@ module eq_phase_store
 
   // p(n-1)..p(n-16) with the state, then p(n-17)..p(n-32), p(n-33)..p(n-48), p(n-49)..p(n-64)
   logic [STATE_TOP:0]   state_q;
-  logic [HISTORY_TOP:0] history_q [3];
+  logic [HISTORY_TOP:0] history_q [3];  // the older phase words side by side
   logic [15:0]          shifted_valid [3];
 
   logic [23:0]  error_frame_q;
@@ -144,31 +144,26 @@ module eq_phase_store
     end
   end
 
+  // Each older phase word is a register of its own, since an array written under three clocks
+  // reads as a memory with three write clocks.
   for (genvar k = 0; k < 3; k++) begin : g_history
+    logic [HISTORY_TOP:0] word_q;
+
     eq_clock_gate u_cg_history (
       .clk         (clk),
       .enable      (history_load[k]),
       .test_enable (test_enable),
       .gclk        (history_clk[k])
     );
-  end
 
-  always_ff @(posedge history_clk[0]) begin
-    if (history_load[0]) begin
-      history_q[0] <= macro_rdata[0][HISTORY_TOP:0];
+    // word 1 of macro 0, then words 0 and 1 of macro 1
+    always_ff @(posedge history_clk[k]) begin
+      if (history_load[k]) begin
+        word_q <= macro_rdata[k == 0 ? 0 : 1][HISTORY_TOP:0];
+      end
     end
-  end
 
-  always_ff @(posedge history_clk[1]) begin
-    if (history_load[1]) begin
-      history_q[1] <= macro_rdata[1][HISTORY_TOP:0];
-    end
-  end
-
-  always_ff @(posedge history_clk[2]) begin
-    if (history_load[2]) begin
-      history_q[2] <= macro_rdata[1][HISTORY_TOP:0];
-    end
+    assign history_q[k] = word_q;
   end
 
   // state of the frame

@@ -47,7 +47,7 @@ BANKS = OrderedDict([
     ("coefficient words", r"^u_coef_store\.(image_q|g_bank\[\d+\]\.word_q)\b"),
     ("history new_q, old_q", r"^u_hist_store\.(new_q|old_q)\b"),
     ("phase state_q", r"^u_phase_store\.state_q\b"),
-    ("phase history_q", r"^u_phase_store\.history_q\b"),
+    ("phase history_q", r"^u_phase_store\.(history_q|g_history\[\d+\]\.word_q)\b"),
     ("phase error and result", r"^u_phase_store\.(error_frame_q|error_stream_q|result_phase_q|result_valid_q|result_error_q)\b"),
     ("frame records", r"^u_frame_ctrl\.(slot_q|step_q|reference_q|adapt_q|sample_q)\b"),
     ("FIFO entries", r"^u_(in|res)_fifo\.entry_q\b"),
