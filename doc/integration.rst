@@ -16,8 +16,8 @@ inserted further west. Each instance inserts its results only into invalid words
 at most one result per 16 cycles on average, so the eastern end of the result bus carries at
 most one result per 4 cycles on average.
 
-The build figures in these notes are those of the release build of release 1.1 (run record
-"Release 1.1", built from commit 7e42549).
+The build figures in these notes are those of the release build of release 1.2 (run record
+"Release 1.2", built from commit e444cdb).
 
 Abutment
 ========
@@ -174,9 +174,18 @@ block's mean insertion delay, so that the port registers of all four instances a
 registers at the ends of the array see one edge. The arcs of the Liberty views include the
 block's tree.
 
-The SRAM clock pins hang on the tree ahead of the flops, with an aim of 50 ps ahead of the
-flops' mean, to meet the macros' input hold (Vechta-EQ specification, section "Clock tree").
-The offset is internal to the block and needs no action from the chip.
+The block gates its own clocks with 29 integrated clock gates (Vechta-EQ specification, section
+"Clock gates"): one in front of each SRAM, opened only in the cycles of an access, 20 in front
+of the banks of flops that load seldom, and the three of release 1.1 in front of the datapath,
+the echo search and the configuration registers. Each gate has a tree of its own behind it,
+and the insertion and skew figures below are taken over every flop, gated or not. No gate
+makes a generated clock, and ``scan_en`` holds every gate open, so the chip needs no clock
+constraint for them.
+
+The SRAM clock pins hang on the tree ahead of the flops, each behind its own gate, with an aim
+of 50 ps ahead of the flops' mean, to meet the macros' input hold (Vechta-EQ specification,
+section "Clock tree"). The offset is internal to the block and needs no action from the
+chip.
 
 .. list-table:: Clock figures of the release build
    :header-rows: 1
@@ -188,24 +197,24 @@ The offset is internal to the block and needs no action from the chip.
      - FF
    * - ``clk`` insertion delay over the flops, lowest to highest, and mean
      - 350 ps
-     - 214.6 to 234.6 ps, mean 225.0 ps
-     - 137.5 to 150.5 ps, mean 144.2 ps
+     - 221.6 to 252.7 ps, mean 236.3 ps
+     - 140.9 to 160.9 ps, mean 151.3 ps
    * - ``clk`` skew over the flops
      - 80 ps
-     - 20.1 ps
-     - 13.0 ps
+     - 31.1 ps
+     - 20.0 ps
    * - port registers, worst offset from the mean
      - 20 ps
-     - 10.3 ps
-     - 6.7 ps
+     - 15.3 ps
+     - 8.3 ps
    * - SRAM clock pins ahead of the flops' mean
      - aim 50 ps
-     - 24.9 to 72.7 ps
-     - 7.9 to 44.5 ps
+     - 41.4 to 55.4 ps
+     - 22.3 to 35.0 ps
    * - ``pclk`` mean insertion delay
      -
-     - 75.1 ps
-     - 45.0 ps
+     - 77.7 ps
+     - 46.4 ps
 
 Port budgets
 ============
@@ -261,8 +270,8 @@ it (4 ns) outside the block, on the clock of its functional budget.
 At a seam, instance A's E register drives instance B's W register without logic. The block's
 own hold check at its west pins, with a minimum input delay of zero from the mean arrival,
 covers the seam as long as both instances see the same edge at their port registers. Two
-abutted copies timed flat give a seam hold slack of +43.3 ps at FF and a seam setup
-slack of +916.3 ps at SS (``make seam-timing``). Any skew that the chip's tree leaves
+abutted copies timed flat give a seam hold slack of +63.6 ps at FF and a seam setup
+slack of +871.6 ps at SS (``make seam-timing``). Any skew that the chip's tree leaves
 between the ``clk`` pins of neighbouring instances, after balancing, comes off these slacks.
 
 Resets
@@ -382,7 +391,7 @@ Scan
 ====
 
 All flops are scan flops, stitched into 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift
-runs at 100 MHz on both clocks with ``scan_en`` high, which also holds the three clock gates
+runs at 100 MHz on both clocks with ``scan_en`` high, which also holds all 29 clock gates
 open. ``scan_en`` must be low in operation. The capture cycle is not a timed mode.
 
 The chains are built by location after the first global placement. The flops are split by x
@@ -443,37 +452,37 @@ that list (printed by ``scripts/spare_table.py``):
 .. csv-table::
    :header: "Group", "x (um)", "y (um)", "Cells"
 
-   "g00", "44.172", "49.680", "17"
-   "g01", "34.452", "91.260", "17"
-   "g02", "50.166", "92.610", "17"
-   "g03", "89.370", "57.780", "17"
-   "g04", "77.058", "77.490", "17"
-   "g05", "66.906", "97.200", "17"
-   "g06", "86.562", "94.500", "17"
-   "g07", "52.974", "117.180", "17"
-   "g08", "49.086", "133.650", "17"
-   "g09", "78.084", "119.610", "17"
-   "g10", "79.434", "134.190", "17"
-   "g11", "53.244", "149.310", "17"
-   "g12", "55.836", "165.240", "17"
-   "g13", "81.000", "148.770", "17"
-   "g14", "79.380", "166.050", "17"
-   "g15", "107.352", "43.740", "17"
-   "g16", "103.572", "78.030", "17"
-   "g17", "118.908", "49.140", "17"
-   "g18", "130.896", "86.670", "17"
-   "g19", "185.004", "28.350", "17"
-   "g20", "188.028", "41.580", "17"
-   "g21", "188.892", "57.240", "17"
-   "g22", "189.216", "78.840", "17"
-   "g23", "103.086", "107.460", "17"
-   "g24", "121.932", "103.680", "17"
-   "g25", "107.892", "131.220", "17"
-   "g26", "108.918", "147.420", "17"
-   "g27", "163.728", "94.500", "17"
-   "g28", "168.588", "106.650", "17"
-   "g29", "198.612", "96.390", "17"
-   "g30", "194.562", "117.450", "17"
+   "g00", "43.632", "47.250", "17"
+   "g01", "34.776", "90.720", "17"
+   "g02", "49.734", "84.240", "17"
+   "g03", "81.000", "60.750", "17"
+   "g04", "76.842", "79.110", "17"
+   "g05", "63.396", "97.470", "17"
+   "g06", "85.050", "96.660", "17"
+   "g07", "51.570", "116.100", "17"
+   "g08", "50.436", "132.030", "17"
+   "g09", "79.272", "116.910", "17"
+   "g10", "78.138", "132.570", "17"
+   "g11", "51.138", "148.230", "17"
+   "g12", "53.784", "163.620", "17"
+   "g13", "80.676", "146.610", "17"
+   "g14", "78.894", "163.620", "17"
+   "g15", "104.004", "47.790", "17"
+   "g16", "118.908", "43.470", "17"
+   "g17", "103.302", "78.030", "17"
+   "g18", "122.634", "84.510", "17"
+   "g19", "185.058", "27.270", "17"
+   "g20", "186.300", "40.500", "17"
+   "g21", "188.622", "54.000", "17"
+   "g22", "190.566", "76.680", "17"
+   "g23", "105.138", "102.870", "17"
+   "g24", "133.758", "98.280", "17"
+   "g25", "108.432", "123.660", "17"
+   "g26", "112.320", "147.420", "17"
+   "g27", "165.510", "94.770", "17"
+   "g28", "195.696", "94.230", "17"
+   "g29", "173.340", "114.750", "17"
+   "g30", "198.126", "111.780", "17"
 
 In all: 93 ``INVx2``, 62 ``NAND2x1``, 62 ``NOR2x1``, and 31 each of ``BUFx2``, ``BUFx4``,
 ``AND2x2``, ``OR2x2``, ``AO22x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``SDFHx1`` and
@@ -495,7 +504,20 @@ it and is the SoC's budget.
      - Release build
    * - static IR drop within the block, VDD and VSS
      - 2%
-     - 0.98% (6.9 mV), the larger of the two rails
+     - 0.38% (2.66 mV) on VDD, 0.33% (2.32 mV) on VSS
+   * - power on the sign-off workload at TT, with 3 mW for each SRAM
+     - 32.0 mW
+     - 29.89 mW
+   * - of it the SRAMs: the fixed 18 mW and their own Liberty power
+     - 22.2 mW
+     - 21.82 mW (3.82 mW of their own)
+
+The workload keeps the datapath busy, so the figure is close to the block's power in full
+traffic. The SRAMs' own power follows their accesses, since each SRAM is clocked only in the
+cycles of an access: about 0.61 mW an SRAM at the four accesses per frame of the coefficient,
+history and second phase SRAMs, and 0.77 mW for phase SRAM 0 with five, leakage included. An idle block, with
+the datapath gate shut, draws mainly the free-running clock tree and leakage. The release
+1.2 run record "Power recovery" splits the figure by group, unit and kind of gate.
 
 Timing views and derates
 ========================

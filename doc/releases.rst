@@ -34,3 +34,14 @@ clone of the repository carries no tags, so none is relied on.
        under 50 ps of setup at SS or 10 ps of hold at FF, which release 1.0 left at +7.3 ps.
        Setup +57.8 ps at SS, hold +11.4 ps at FF in the block and inside either abutted copy
        (run records "Release 1.1" and "Post-route ECO"). RTL, testbench and model unchanged.
+   * - 1.2
+     - e444cdb
+     - the commit that adds this row
+     - 2026-12-20
+     - Power recovery: a clock gate in front of each SRAM, opened only in the cycles of an
+       access, and in front of every ``clk`` register bank of 16 flops or more that loads in
+       at most a quarter of the cycles (20 banks, 3,053 flops), and an initialization sweep
+       cut to the state words. 29.89 mW on the sign-off workload against 42.53 mW, the SRAMs
+       21.82 mW against 30.86 mW; setup +65.1 ps at SS, hold +11.4 ps at FF (run records
+       "Release 1.2" and "Power recovery"). Function, ports, outline, pins, macro places,
+       testbench and model unchanged.

@@ -44,8 +44,8 @@ registers and the memory map are given in the Vechta-EQ interface specification.
    * - SRAM macros (``fakeram7_256x256``)
      - 6 as built (8 or 10 at FF_LANES = 2 or 3)
    * - Placed cells
-     - 52,196 placed and routed, 527 spare cells and 122 ECO buffers among them (run record
-       "Release 1.1")
+     - 52,562 placed and routed, 527 spare cells and 93 ECO buffers among them (run record
+       "Release 1.2")
    * - Technology corners
      - SS 0.63 V 100 C (setup and hold), TT 0.7 V 25 C, FF 0.77 V 0 C (hold)
 
@@ -364,19 +364,23 @@ the pin, and tunes the chain to the gate so that the pin still leads the flops b
 **Bank gates.** The table lists every gate with its bank, flop count and enable, its duty on
 the sign-off workload (the cycles with the gate open in the 6,969 cycles of the run, from the
 bound checks' count in the four-state simulator, ``make gate-duty``; cycles with an unknown
-enable before the reset are not counted) and the power that it saves on the sign-off's power run
-(run record "Power recovery"). The datapath gate stays open through the whole workload, so the
+enable before the reset are not counted) and the power that it saves: the drop of the
+flip-flop or SRAM power behind it from the release 1.1 build to the release 1.2 build, in
+the sign-off's power runs at TT (run record "Power recovery"). The buffers behind the bank
+gates save 1.0 mW more in all: the tree behind the datapath gate fell by 1.23 mW, and the new
+gates with their trees draw 0.23 mW. The datapath gate stays open through the whole workload, so the
 duty of a gate behind it is its duty over all cycles.
 
 .. list-table:: Clock gates
    :header-rows: 1
-   :widths: 24 22 8 30 16
+   :widths: 20 18 7 26 14 15
 
    * - Gate
      - Bank
      - Flops
      - Enabled while
      - Workload duty
+     - Saves (mW)
    * - ``u_cg_datapath``
      - the stores, lanes, combine and restorer, and the store bank gates (2,616 flops)
      - 3,560
@@ -384,72 +388,86 @@ duty of a gate behind it is its duty over all cycles.
        requested or under way), the input FIFO holds a sample, the sweep runs, or the core
        is in reset
      - open throughout
+     - none, a gate of release 1.1
    * - ``u_cg_echo``
      - ``eq_echo``
      - 3,928
      - the echo search is busy or being started, or the core is in reset
      - 0
+     - none, a gate of release 1.1
    * - ``u_cg_regs``
      - CTRL, STEP, REF, IRQ_ENABLE, LEVEL, ECHO_CFG, ECHO_COUNT
      - 57
      - one of them is written, or the core is in reset
      - under 0.1%
+     - none, a gate of release 1.1
    * - ``u_cg_macro`` (6, one in each ``eq_sram``)
      - the SRAM's clock pin
      - macro
      - the macro is accessed (``ce``)
      - C0-C2, H0, P1 1,536 (22.0%); P0 2,048 (29.4%)
+     - 9.02 together, the cut sweep included (SRAM power 12.86 to 3.82, gates 0.02)
    * - ``u_coef_store.g_bank[w].u_cg_word`` (6)
      - coefficient word register w
      - 240 (w = 0-4), 80 (w = 5)
      - the word loads after its read, or one of its taps returns from the lanes
      - 1,536 (22.0%); w = 5: 768 (11.0%)
+     - 0.89 (flops 1.16 to 0.27)
    * - ``u_hist_store.u_cg_new``, ``u_cg_old``
      - history words ``new_q``, ``old_q``
      - 192 each
      - the word loads after its read
      - 384 (5.5%) each
+     - 0.32 together (0.35 to 0.02)
    * - ``u_phase_store.u_cg_state``
      - state word ``state_q``
      - 243
      - word 0 of P0 was read (frame and per-slot reads)
      - 768 (11.0%)
+     - 0.19 (0.22 to 0.03)
    * - ``u_phase_store.g_history[k].u_cg_history`` (3)
      - older phase words ``g_history[k].word_q`` (``history_q[k]``)
      - 208 each
      - its word was read
      - 384 (5.5%) each
+     - 0.53 together (0.57 to 0.03)
    * - ``u_phase_store.u_cg_error_frame``, ``u_cg_error_stream``
      - ``error_frame_q``, ``error_stream_q``
      - 24 each
      - the state loads (``state_load``); the stream begins (``error_load``)
      - 384 (5.5%) each
+     - 0.07 together with ``u_cg_result`` (0.07 to 0.01)
    * - ``u_phase_store.u_cg_result``
      - held result ``result_phase_q``, ``result_valid_q``, ``result_error_q``
      - 37
      - the restorer gives a result
      - 384 (5.5%)
+     - with the row above
    * - ``u_frame_ctrl.u_cg_records``
      - frame records ``slot_q``, ``step_q``, ``reference_q``, ``adapt_q`` and ``sample_q``
      - 96
      - a frame boundary (``sample_q`` loads only at a started one)
      - 418 (6.0%)
+     - 0.08 (0.09 to 0.01)
    * - ``u_in_fifo.u_cg_entry``, ``u_res_fifo.u_cg_entry``
      - FIFO entries
      - 124, 136
      - a push is accepted
      - 384 (5.5%) each
+     - 0.22 together (0.24 to 0.02)
    * - ``u_regs.u_cg_answer``
      - held answer ``core_rdata``, ``core_err``
      - 33
      - the settling time ends, a register access executes, or a per-slot access is
        acknowledged
      - 34 (0.5%)
+     - 0.03
    * - ``u_regs.u_cg_drop_count``
      - the three drop counters
      - 48
      - a drop below the ceiling, a clearing write, or the core is in reset
      - 23 (0.3%)
+     - 0.05
 
 The bank gates hold 3,053 flops: the 2,616 of the stores' banks behind the datapath gate, and
 the 437 of the frame records, FIFO entries, held answer and drop counters on the free-running
@@ -566,8 +584,9 @@ The first outline was built until this one replaced it. Its aspect of 1.26 lies 
 bound, and it is 1,026 um² over the die area. With the same insets, the die of 248.4 by 192.24
 um is 1.2 points over the utilization, and the next die at 1.3 is 2.3 points under it and
 3,708 um² over the die area. Taking the insets from what each edge needs brings the outline of
-248.4 by 192.24 um to 52.9%. The routed layout read 53.1% in release 1.0 and reads 53.3%
-with the spare cells and the ECO's cells (run records "Release 1.0" and "Release 1.1").
+248.4 by 192.24 um to 52.9%. The routed layout read 53.1% in release 1.0, 53.3% with the
+spare cells and the ECO's cells in release 1.1, and reads 53.31% with the clock gates of
+release 1.2 (run records "Release 1.0", "Release 1.1" and "Release 1.2").
 A layout without the north and south insets was also built. It read 53.3%, but the rails,
 implants and metal of its outer rows reached 23 nm past the die (run record "Outline at
 248.4 by 192.24 um").
@@ -779,24 +798,26 @@ release 1.2 on the routed layout.
      - SS
      - FF
    * - macro clock pins ahead of the flops' mean
-     - 24.9 to 72.7 ps
-     - 7.9 to 44.5 ps
+     - 41.4 to 55.4 ps
+     - 22.3 to 35.0 ps
    * - worst input hold slack (register to SRAM input)
-     - +126.9 ps
-     - +27.5 ps
+     - +107.7 ps
+     - +26.8 ps
    * - worst input setup slack (register to SRAM input)
-     - +277.5 ps
-     - +703.1 ps
+     - +394.2 ps
+     - +737.7 ps
    * - worst read setup slack (SRAM output to word register)
-     - +873.5 ps
-     - +905.8 ps
+     - +809.1 ps
+     - +897.5 ps
 
-The coefficient macros at the west and east ends (C0 and C2) lie farthest from the macros'
-clock gate, and the chains of three buffers that the tree builds to them arrive only
-25 to 29 ps ahead at SS, where the others reach 57 to 73 ps. The input hold at FF is the
-binding figure and is met with 27 ps to spare, and the setup into the macros at SS would allow
-an offset about 275 ps larger, so the plan of 50 ps is kept as the tree's aim and not
-as a bound.
+Release 1.1 hung the pins behind the datapath gate, where C0 and C2 arrived only 25 to 29 ps
+ahead at SS; the taps of the free-running tree now bring every pin within 9 ps of the aim at
+SS. The lead is smaller at FF, where the gate and the buffers are faster against the tree.
+The input hold at FF is the binding figure and is met with 27 ps to spare, and the setup into
+the macros at SS would allow an offset about 390 ps larger, so the plan of 50 ps is kept as
+the tree's aim and not as a bound. One input (``wd_in[59]`` of C1) has a hold buffer from the
+tree stage's repair, which ran on placement parasitics with its 10 ps margin; on the routed
+layout it holds with about +21 ps without the buffer's 18.7 ps.
 
 Seam hold
 ---------
@@ -833,7 +854,7 @@ timed mode.
   ``clk`` flops.
 * A chain does not end on the first stage of a synchronizer.
 * The ASAP7 scan flops give QN only, so the data invert at each stage.
-* ``scan_en`` reaches the scan flops and the three clock gates through a buffer tree that
+* ``scan_en`` reaches the scan flops and the 29 clock gates through a buffer tree that
   meets the slew, capacitance and fanout limits.
 
 The size run counted 10,806 flops at FF_LANES = 1 (run record "FF_LANES chosen from the
@@ -853,9 +874,9 @@ Count
 
 About one cell in a hundred: the number of groups is the placed cell count at that stage times
 0.01, divided by the 16 spares of a group, rounded. The area is about 1.8 um2 a group, 0.12% of
-the core, which the utilization band of 52.5 to 53.5% takes with the ECO's cells. Release 1.1
-placed 31 groups from 49,363 cells at that stage, 527 cells with the tie cells, 1.0% of the
-52,196 cells of the routed layout (run record "Release 1.1").
+the core, which the utilization band of 52.5 to 53.5% takes with the ECO's cells. Release 1.2
+placed 31 groups from 49,968 cells at that stage, 527 cells with the tie cells, 1.0% of the
+52,562 cells of the routed layout (run record "Release 1.2").
 
 Mix
 ---
@@ -1025,8 +1046,9 @@ stays empty (``make bench-sweep-case`` shows the check failing with ``pclk`` at 
        slots that keep their state
 
 Each project check prints PASS or FAIL lines and fails on a missing input. The targets
-``make four-state-case`` and ``make scan-shift-case`` run the four-state and scan-shift checks
-on bad inputs from the test cases and pass only when the checks fail there.
+``make four-state-case``, ``make scan-shift-case``, ``make gate-open-case`` and ``make
+restart-first-frame-case`` run those checks on bad inputs from the test cases and pass only
+when the checks fail there.
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -1053,17 +1075,25 @@ on bad inputs from the test cases and pass only when the checks fail there.
      - a pattern shifted through every chain of the stitched netlist, with either clock 1 ns
        ahead of the other
      - ``make scan-shift``
+   * - clock-gate checks
+     - bound to the RTL in every bench run (``tb/vechta_eq_gates.sv``): each gated clock
+       pulses in exactly the cycles where its SRAM is accessed or its bank loads, and every
+       SRAM access comes while the datapath gate is open. The sign-off's design check counts
+       a ``bind`` as the bench reaching inside the design, so the file is not one of its bench
+       files. ``make gate-duty`` prints each gate's duty on the workload
+     - ``make sim``
+   * - restart in a slot's first frame
+     - a SLOT_CFG restart written while a slot runs its first frame after the sweep is
+       carried out by the next frame (design review P6)
+     - ``make restart-first-frame``
    * - clock report
      - insertion delay, skew over flip-flops, SRAM offset, port-register window, printed by
        the clock-tree stage and the stages after it
      - ``make cts``
    * - seam timing
-     - flat setup and hold of two abutted copies at SS and FF
-     - not yet run
+     - flat setup and hold of two abutted copies at SS and FF, and of the block alone
+     - ``make seam-timing``
 
-The SLVT share and the comparison of the Liberty views at SS, TT and FF with the routed macro
-(port setup, hold and clock-to-output within 10 ps) are further checks run by
-``make signoff``. The RTL was synthesized and placed at all three sizes before ``FF_LANES``
-was fixed on the placed cell count. No clock tree, hold repair or routing has been run at
-the built size yet, so the clock report, the seam timing and the routed checks have not run.
-Figures that rest on the SRAM's typical-only view are estimates.
+The SLVT share, the spare cells and the comparison of the Liberty views at SS, TT and FF with
+the routed macro (port setup, hold and clock-to-output within 10 ps) are further checks run by
+``make signoff``. Figures that rest on the SRAM's typical-only view are estimates.

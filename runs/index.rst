@@ -240,3 +240,38 @@ detailed routing cleared in every routed run. Area is the core area and its util
      - 2
      - 0 judged
      - 47,411 um², 53.34%
+   * - Release 1.2, working build with the SRAM and bank gates, every SRAM swept (`Power
+       recovery`)
+     - 810de49
+     - 1
+     - sign-off power, IR, slack, clocks, electrical and goals; ``macro_power_mw`` 22.257
+       over its goal of 22.2, power 30.13 mW
+     - +59.1
+     - 0
+     - +10.6 (FF)
+     - 2
+     - not run
+     - 47,411 um², 53.24%
+   * - Release 1.2, fourth attempt (`Release 1.2`)
+     - d1ce38a
+     - 1
+     - SIGNOFF FAIL with --record: the RTL check could not map the older phase words,
+       written under three gated clocks, as registers; 27 other checks passed, both power
+       goals among them
+     - +65.1
+     - 0
+     - +11.4 (FF)
+     - 2
+     - 0 judged
+     - 47,411 um², 53.31%
+   * - Release build (`Release 1.2`)
+     - e444cdb
+     - 1
+     - SIGNOFF PASS with --record and with --release, both power goals met, own checks
+       passed, hand-off built
+     - +65.1
+     - 0
+     - +11.4 (FF)
+     - 2
+     - 0 judged
+     - 47,411 um², 53.31%
