@@ -36,7 +36,7 @@ clone of the repository carries no tags, so none is relied on.
        (run records "Release 1.1" and "Post-route ECO"). RTL, testbench and model unchanged.
    * - 1.2
      - e444cdb
-     - the commit that adds this row
+     - da34de1
      - 2026-12-20
      - Power recovery: a clock gate in front of each SRAM, opened only in the cycles of an
        access, and in front of every ``clk`` register bank of 16 flops or more that loads in

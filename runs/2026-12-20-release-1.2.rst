@@ -122,7 +122,9 @@ flops, all 10,974 flops on them, 31 spare flops off the chains), the spare check
 with the gates modelled open and shut, scan shift through all 16 chains, seam timing with the
 figures inside each copy, the block report, the comparison of the six Liberty views with the
 routed netlist and the abstract check. The clock-gate checks, the gates held open and the
-restart check are RTL checks and ran in CI on the build commit (6 passed, 0 failed).
+restart check are RTL checks and ran in CI on the build commit (6 passed, 0 failed, 13.7
+minutes at 4 threads beside the release build) and again on the record commit da34de1 (6
+passed, 0 failed, 8.6 minutes at 8 threads), each on a clean clone with an empty HOME.
 
 Figures
 -------
