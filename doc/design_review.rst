@@ -211,11 +211,10 @@ covered it.
        a ``bind`` as the bench reaching inside the design (item ``bench/inside``, seen on this
        file), so the file is not among the bench files of ``design.json``: the project's own
        bench runs (``make sim``) compile it with the locked bench, and the sign-off's bench
-       and mutant runs do not see it. The mutant check replaces a mutant that only holds a
-       gate open by its proof that no output changes.
+       and mutant runs do not see it. The sign-off's mutant check sets a mutant that only holds
+       an SRAM's ``ce_in`` high aside by its rule for RAM pins, without proof.
      - ``make sim`` (every bench run with the bound checks); ``make gate-open-case`` (one
-       SRAM gate and one bank gate held open, each seen to fail the checks); the sign-off's
-       ``mutants`` check
+       SRAM gate and one bank gate held open, each seen to fail the checks)
    * - P6
      - The SRAM gates left the SRAMs' own power at 4.257 mW on the first build, over the
        4.2 mW goal: the access count alone gave a floor of 4.21 mW, because the 256-cycle

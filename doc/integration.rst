@@ -329,7 +329,8 @@ captured. It empties the input and result FIFOs without counting what they held,
 search without a result or interrupt, and clears the core's side of the APB handshake.
 ``irq`` falls within three ``pclk`` cycles. The W, M and E registers keep running, so the
 neighbours' traffic passes, and no local result is inserted. After the release the core writes
-every address of its SRAMs with its initial values (256 cycles) and is then ready.
+the state word of every slot in phase SRAM 0 (256 cycles), which returns every slot to its
+initial state at its first frame, and is then ready.
 
 An APB access in progress when the core enters reset ends exactly once, either with the
 answer that the core had given or with PSLVERR after the reset. The reset and the

@@ -44,4 +44,5 @@ clone of the repository carries no tags, so none is relied on.
        cut to the state words. 29.89 mW on the sign-off workload against 42.53 mW, the SRAMs
        21.82 mW against 30.86 mW; setup +65.1 ps at SS, hold +11.4 ps at FF (run records
        "Release 1.2" and "Power recovery"). Function, ports, outline, pins, macro places,
-       testbench and model unchanged.
+       the locked testbench and the model unchanged; the clock-gate checks are a new bench
+       file.

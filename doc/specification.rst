@@ -367,8 +367,8 @@ bound checks' count in the four-state simulator, ``make gate-duty``; cycles with
 enable before the reset are not counted) and the power that it saves: the drop of the
 flip-flop or SRAM power behind it from the release 1.1 build to the release 1.2 build, in
 the sign-off's power runs at TT (run record "Power recovery"). The buffers behind the bank
-gates save 1.0 mW more in all: the tree behind the datapath gate fell by 1.23 mW, and the new
-gates with their trees draw 0.23 mW. The datapath gate stays open through the whole workload, so the
+gates save 1.0 mW more in all: the trees behind the datapath, echo and register gates fell by
+1.23 mW, and the 20 bank gates with their trees draw 0.21 mW. The datapath gate stays open through the whole workload, so the
 duty of a gate behind it is its duty over all cycles.
 
 .. list-table:: Clock gates
@@ -783,8 +783,9 @@ the pin would then come a gate delay late. Once the tree stands, each gate gets 
 buffers from the port, from a buffer on the port, or from a tap of the free-running tree
 (its buffer nets ahead of the first gates), and the start and length that put the macro pin,
 behind its gate, nearest 50 ps ahead of the flops' mean at SS and FF are kept. A chain from the
-port alone came 60 to 110 ps too early at SS with up to five buffers (first build of release
-1.2), because the gate's own 45 ps is far less than the tree and the datapath gate that the
+port alone put the pins 62 to 115 ps ahead of the flops' mean at SS, 12 to 65 ps earlier than
+the aim, with up to five buffers (a first clock-tree run of release 1.2's working build, with
+that chain only), because the gate's own 45 ps is far less than the tree and the datapath gate that the
 flops sit behind; the taps leave one to three buffers to go. The hold repair buffers whatever
 input the offset leaves short. An earlier macro clock helps the input hold at FF and costs the
 setup into the macro at SS, so these two paths set the offset. The table gives the figures of
@@ -857,10 +858,8 @@ timed mode.
 * ``scan_en`` reaches the scan flops and the 29 clock gates through a buffer tree that
   meets the slew, capacitance and fanout limits.
 
-The size run counted 10,806 flops at FF_LANES = 1 (run record "FF_LANES chosen from the
-placed cell count"), of which 3,764 are in the echo search, 2,465 in the word registers and 204
-in the cascade. The chains are therefore about 676 flops long, and a shift takes about 6.8 us
-at 100 MHz.
+As built in release 1.2, 10,974 flops (3,928 of them in the echo search) form 16 chains of 685
+to 686 flops, so a shift takes about 6.9 us at 100 MHz (run record "Release 1.2").
 
 Spare cells
 ===========
@@ -1058,7 +1057,7 @@ when the checks fail there.
      - Content
      - Command
    * - floorplan check
-     - utilization (at most 58% at placement), outline grid and aspect, keep-outs, pin sides
+     - utilization (at most 53.5% at placement, 52.5 to 53.5% routed), outline grid and aspect, keep-outs, pin sides
        and layers, east pins against their west partners, macro orientation, chain count,
        routing layers, in CI on the placed design
      - ``make check-floorplan``

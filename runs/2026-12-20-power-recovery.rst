@@ -285,9 +285,10 @@ Ideas tried and dropped
 
 * SRAM chains from the port. The first build hung each SRAM gate on a chain from the clock
   port or a root buffer on it, with up to five buffers, as release 1.1 hung the macro pins on
-  the datapath gate. The pins came 60 to 110 ps ahead of the flops' mean at SS (up to 115 ps
-  with the counts then tried), because the gate's own 45 ps is far less than the tree and the
-  datapath gate that the flops sit behind. The chains now may also start at one of the six
+  the datapath gate. The pins came 62 to 115 ps ahead of the flops' mean at SS, 12 to 65 ps
+  earlier than the aim (the stage's output of that first run; its log was overwritten by the
+  next run), because the gate's own 45 ps is far less than the tree and the datapath gate that
+  the flops sit behind. The chains now may also start at one of the six
   taps of the free-running tree nearest their target, which put the pins 43 to 68 ps ahead at
   SS on the same build (``build/vechta_eq/logs/cts.log`` of commit 810de49).
 * The sweep of every SRAM. With the SRAM gates alone (working build of commit 810de49, sign-off

@@ -4,8 +4,9 @@ Release 1.2
 Release 1.2 gates each SRAM clock and every seldom-loaded register bank, and cuts the
 initialization sweep to the state words, to recover power (run record "Power recovery";
 specification, section "Clock gates"; design review P1 to P6). The function, the ports, the
-outline, the pin places and the macro places are those of release 1.1, and the testbench and
-the reference model are unchanged. It was built from commit e444cdb in a fresh clone,
+outline, the pin places and the macro places are those of release 1.1, and the locked
+testbench and the reference model are unchanged; the clock-gate checks are a bench file of
+their own. It was built from commit e444cdb in a fresh clone,
 placed beside the project's own checkout so that the sign-off could compare the locked files,
 with an empty build folder and 8 threads. The same clone then ran the sign-off a second time
 with the release bars and built the hand-off folder. Every figure of the README, of the
@@ -36,13 +37,18 @@ Four earlier release builds were started and stopped, each from a fresh clone:
      - Outcome
    * - 8dcc9cd
      - SRAM and bank gates with the sweep of every SRAM. Stopped during the run with
-       ``--record``, after 13 checks had passed, when a working build of the same design gave
-       22.257 mW for ``macro_power_mw`` against its goal of 22.2 (run record "Power
-       recovery"); the sweep was then cut to the state words.
+       ``--record``, after 17 checks had passed, when the working build of commit 810de49
+       gave 22.257 mW for ``macro_power_mw`` against its goal of 22.2 (run record "Power
+       recovery"); the sweep was then cut to the state words. The run had already stopped in
+       ``rtl`` on the array of older phase words (below), which its log shows as ``ERROR``
+       and which was read only for ``FAIL`` lines at the time, so the fault was found two
+       attempts later.
    * - 153a6f1
-     - Cut sweep with the initial flag. Stopped in placement: the coefficient word banks no
-       longer elaborated at ``FF_LANES = 3``, where taps straddle two words (fixed in
-       1b66f29).
+     - Cut sweep with the initial flag. Stopped after placement, when a reading of the
+       coefficient store showed that its word banks took each tap inside one word, which
+       ``FF_LANES = 3`` breaks (an elaboration assertion stopped it there). Since 1b66f29 a
+       straddling tap loads its part in each word, and the RTL elaborates at ``FF_LANES`` 1
+       to 3.
    * - 1b66f29
      - Stopped in synthesis: ``signoff/pending`` still held the row of the SRAM power goal,
        which the cut sweep meets, and a row under which nothing fails must go (d1ce38a).
@@ -114,7 +120,8 @@ Its report gives the verdict ``PASS`` with ``release`` set. The goals check hold
 goals: ``power_mw`` 29.891 (at most 32) and ``macro_power_mw`` 21.822 (at most 22.2).
 ``make handoff`` then wrote the GDS, the LEF abstract, the six Liberty views, the netlist, the
 SPEF, the SDC of both modes, the pin table, the list of spare cells, the view comparison, the
-abstract check and ``SHA256SUMS``, whose sums ``sha256sum -c`` confirmed.
+abstract check and ``SHA256SUMS``, whose sums ``sha256sum -c`` confirmed in the hand-off folder
+after the run.
 
 The project's own checks passed after each run: the floorplan check at placement (52.75%) and
 on the routed layout (53.31%, aspect 1.292, 47,752 um², 68 pin pairs, 16 chains of 685 to 686
@@ -204,7 +211,9 @@ What failed or went unchecked
   72,635 markers lie in 14 rules that stock blocks break too and are not judged. ASAP7 has no
   LVS deck: the GDS's metal and vias were traced to the cells' pins.
 * One SRAM input (``wd_in[59]`` of C1) has a hold buffer from the clock-tree stage's repair;
-  on the routed layout it would hold with about +21 ps without it. The other 1,595 hold
+  on the routed layout it would hold with about +21 ps without it (a hold report at FF on the
+  final database and SPEF of this build: +39.5 ps through the buffer, whose delay is
+  18.7 ps). The other 1,595 hold
   without one (specification, section "Clock tree").
 * The clock-gate checks ran in the project's own bench runs and in CI, not in the sign-off
   (specification, section "Verification"). The mutant check caught 27 of 30 and set one aside
