@@ -134,7 +134,7 @@ gate-duty:
 	$(call SIM_RUN,$$dir/files.f,vechta_eq_tb,+test=workload +period_ns=1.25 +gate_duty) > $$dir/run.log 2>&1; \
 	grep -q '^BENCH PASS' $$dir/run.log || { echo "FAIL gate-duty: the workload fails, see $$dir/run.log"; exit 1; }; \
 	grep '^GATE ' $$dir/run.log | sed 's/^GATE vechta_eq_tb\.dut\.//' | sort > $$dir/duty.txt; \
-	[ $$(wc -l < $$dir/duty.txt) -eq 26 ] || { echo "FAIL gate-duty: $$(wc -l < $$dir/duty.txt) gates counted, 26 expected"; exit 1; }; \
+	[ $$(wc -l < $$dir/duty.txt) -eq 29 ] || { echo "FAIL gate-duty: $$(wc -l < $$dir/duty.txt) gates counted, 29 expected"; exit 1; }; \
 	cat $$dir/duty.txt
 
 # The clock-gate checks (tb/vechta_eq_gates.sv) against gates held open. The workload runs on
@@ -143,7 +143,7 @@ gate-duty:
 .PHONY: gate-open-case
 
 GATE_CASE_DIR ?= build/own_checks/gate_open_case
-GATE_CASES := macro_gate_open bank_gate_open
+GATE_CASES := macro_gate_open bank_gate_open echo_gate_open
 
 gate-open-case:
 	@dir=$(GATE_CASE_DIR); rm -rf $$dir; failed=0; \
@@ -162,7 +162,7 @@ gate-open-case:
 	    echo "$$case: fails, $$(grep -m 1 -o 'clock gate [^(]*' $$dir/$$case/run.log)held open"; \
 	  else echo "FAIL gate-open-case: $$case passes the gate checks, see $$dir/$$case/run.log"; failed=1; fi; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS gate-open-case: both gates held open fail the gate checks"; fi; \
+	if [ $$failed -eq 0 ]; then echo "PASS gate-open-case: every gate held open fails the gate checks"; fi; \
 	exit $$failed
 
 # Survivor 4 of the mutant check against the RTL, by the proof in tests/mutant_proof. The tasks

@@ -214,7 +214,7 @@ covered it.
        and mutant runs do not see it. The sign-off's mutant check sets a mutant that only holds
        an SRAM's ``ce_in`` high aside by its rule for RAM pins, without proof.
      - ``make sim`` (every bench run with the bound checks); ``make gate-open-case`` (one
-       SRAM gate and one bank gate held open, each seen to fail the checks)
+       SRAM gate, one bank gate and the echo gate held open, each seen to fail the checks)
    * - P6
      - The SRAM gates left the SRAMs' own power at 4.257 mW on the first build, over the
        4.2 mW goal: the access count alone gave a floor of 4.21 mW, because the 256-cycle

@@ -368,8 +368,8 @@ enable before the reset are not counted) and the power that it saves: the drop o
 flip-flop or SRAM power behind it from the release 1.1 build to the release 1.2 build, in
 the sign-off's power runs at TT (run record "Power recovery"). The buffers behind the bank
 gates save 1.0 mW more in all: the trees behind the datapath, echo and register gates fell by
-1.23 mW, and the 20 bank gates with their trees draw 0.21 mW. The datapath gate stays open through the whole workload, so the
-duty of a gate behind it is its duty over all cycles.
+1.23 mW, and the 20 bank gates with their trees draw 0.21 mW. The datapath gate is open in 93% of the workload's cycles, and a gate
+behind it opens only where its bank loads, so every duty is given over all cycles.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -387,19 +387,19 @@ duty of a gate behind it is its duty over all cycles.
      - the pipeline is busy (a frame within 64 cycles of its start, or a per-slot APB access
        requested or under way), the input FIFO holds a sample, the sweep runs, or the core
        is in reset
-     - open throughout
+     - 6,486 (93.1%)
      - none, a gate of release 1.1
    * - ``u_cg_echo``
      - ``eq_echo``
      - 3,928
      - the echo search is busy or being started, or the core is in reset
-     - 0
+     - 23 (0.3%), the core reset only
      - none, a gate of release 1.1
    * - ``u_cg_regs``
      - CTRL, STEP, REF, IRQ_ENABLE, LEVEL, ECHO_CFG, ECHO_COUNT
      - 57
      - one of them is written, or the core is in reset
-     - under 0.1%
+     - 26 (0.4%)
      - none, a gate of release 1.1
    * - ``u_cg_macro`` (6, one in each ``eq_sram``)
      - the SRAM's clock pin

@@ -157,6 +157,12 @@ gates gives the same figures for every gate.
    * - drop counters
      - 23
      - 0.3%
+   * - datapath gate (release 1.1's)
+     - 6,486
+     - 93.1%
+   * - echo search gate, configuration register gate (release 1.1's)
+     - 23, 26
+     - 0.3%, 0.4%
 
 Before the sweep was cut, the SRAM gates opened 1,792 times each (25.7%) and P0's 2,176 times
 (31.2%): the sweep's 256 cycles wrote every SRAM in every cycle.

@@ -218,7 +218,9 @@ What failed or went unchecked
 * The clock-gate checks ran in the project's own bench runs and in CI, not in the sign-off
   (specification, section "Verification"). The mutant check caught 27 of 30 and set one aside
   (the SRAM ``ce_in`` pin stuck at 1, which with the SRAM's own gate changes nothing while
-  ``scan_en`` is low); survivors 12, 15 and 21 are those of earlier releases.
+  ``scan_en`` is low); survivors 12, 15 and 21 are those of earlier releases. After the
+  release the gate checks gained the three gates of release 1.1, and they fail on survivor 12,
+  the echo gate held open (``make gate-open-case``); the release build's logs predate that.
 * The power figures come from a run without cell delays and read SRAM words that the cut
   sweep leaves unwritten in each slot's first frame (run record "Power recovery").
 * ``make mutant-proof`` was not run: it belongs to survivor 4 of release 1.1, which this
