@@ -42,11 +42,14 @@ foreach parameter $parameters { lappend options -parameter $parameter }
 read_rtl -top $top {*}$options $sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# Map against 100 ps more setup uncertainty on clk than the SDC gives: wires and scan
-# flops cost about that much at placement, and the mapper then builds the CORDIC and
-# multiplier carries wide enough (placed slack -68 ps without it, -29 ps with it).
-set margin [setting SYNTH_SETUP_MARGIN 100]
-set_clock_uncertainty -setup [expr {35 + $margin}] [get_clocks clk]
+# Map the clk paths against a required time of 1,115 ps at either speed grade: the 800 MHz
+# period less its 35 ps of uncertainty and 100 ps for the wires and scan flops to come (placed
+# slack -68 ps without that margin, -29 ps with it). Mapped to the 900 MHz period with the same
+# margin, the netlist placed 192 um2 larger and the routed utilization would pass 53.5%, so the
+# layout's repair closes the faster grade by threshold swaps instead (run records "Synthesis
+# margin" and "900 MHz closure").
+set map_required [setting SYNTH_MAP_REQUIRED 1115]
+set_clock_uncertainty -setup [expr {[get_property [get_clocks clk] period] - $map_required}] [get_clocks clk]
 
 synthesize -effort $effort -stages $out/synth_stages
 
