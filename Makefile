@@ -8,7 +8,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE := constraints/$(DESIGN).sdc
 CONFIG := signoff/$(DESIGN).toml
-export BUILD_DIR PLATFORM_DIR SDC_FILE FLOW_HOME
+# The period of clk in ps that the layout is built and repaired at: the 900 MHz grade
+# (specification, section "Speed grades"). Each sign-off configuration sets its own.
+CLK_PERIOD ?= 1111
+export BUILD_DIR PLATFORM_DIR SDC_FILE FLOW_HOME CLK_PERIOD
 
 include tools/tools.mk
 
@@ -37,6 +40,7 @@ PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
 # The stamp holds a hash of all three; its date alone only tells make to look again.
 # The make files are prerequisites by date only: an edit there reruns a stage only if it
 # changed the stage's command.
+# The clk period that the stages time at is part of the command.
 # The thread count is left out of the hash, because 4 and 8 threads gave the same layout
 # (run record "Sign-off after the level gate").
 # $(call stage,inputs,command,outputs,log)
@@ -45,7 +49,7 @@ thread_free = $(subst -threads $(THREADS) ,-threads N ,$(subst SYNTH_THREADS=$(T
 
 define stage
 	@mkdir -p $(BUILD_DIR) $(LOGS)
-	@sum=$$( { printf '%s\n' '$(subst ','\'',$(call thread_free,$(2)) $(TOOL_VERSIONS))'; sha256sum $(1); } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { printf '%s\n' '$(subst ','\'',$(call thread_free,$(2)) $(TOOL_VERSIONS)) CLK_PERIOD=$(CLK_PERIOD)'; sha256sum $(1); } | sha256sum | cut -c1-64 ); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && ls $(3) >/dev/null 2>&1; then \
 	  echo "$(notdir $@): inputs unchanged"; touch $@; \
 	else \
@@ -291,6 +295,22 @@ route: $(BUILD_DIR)/route.stamp
 eco: $(BUILD_DIR)/eco.stamp
 finish: $(BUILD_DIR)/gds.stamp
 
+# setup endpoints by unit at the slow corner and cells by threshold and unit, on the database of
+# a stage: TABLE_STAGE=place (place.odb), cts (cts.odb) or routed (final.odb with its SPEF),
+# TABLE_MARGIN in ps (default 0), at CLK_PERIOD
+TABLE_STAGE ?= place
+TABLE_SCAN_EN ?= free
+TABLE_DB_place = $(BUILD_DIR)/place.odb
+TABLE_DB_cts = $(BUILD_DIR)/cts.odb
+TABLE_DB_routed = $(BUILD_DIR)/final.odb
+TABLE_SPEF_routed = $(BUILD_DIR)/final.spef
+.PHONY: endpoint-table
+endpoint-table:
+	TABLE_SCAN_EN=$(TABLE_SCAN_EN) TABLE_STAGE=$(TABLE_STAGE) TABLE_DB=$(TABLE_DB_$(TABLE_STAGE)) TABLE_SPEF=$(TABLE_SPEF_$(TABLE_STAGE)) \
+	  TABLE_OUT=$(BUILD_DIR)/reports/endpoint_table_$(TABLE_STAGE)_$(CLK_PERIOD).txt \
+	  $(CHECK_PNR) scripts/endpoint_table.tcl
+	@head -n 30 $(BUILD_DIR)/reports/endpoint_table_$(TABLE_STAGE)_$(CLK_PERIOD).txt
+
 final-image: $(BUILD_DIR)/finish.stamp
 	LAYOUT_NAME=final $(LAYOUT_VIEWER) scripts/layout_image.tcl
 
@@ -372,8 +392,14 @@ check-place: $(BUILD_DIR)/place.stamp
 	  echo "FAIL sdc: constraints above name nothing"; exit 1; fi; \
 	exit $$status
 
+# the early sign-off of both grades on the placed layout, one after the other
 early: $(BUILD_DIR)/place.stamp
-	signoff run $(CONFIG) --early $(BUILD_DIR)/place.def --out build/signoff_early -j $(THREADS)
+	@failed=0; \
+	for config in $(CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --early $(BUILD_DIR)/place.def --out build/signoff_early/$$name -j $(THREADS) || failed=1; \
+	done; \
+	exit $$failed
 
 check-floorplan: $(BUILD_DIR)/place.stamp
 	$(PNR) scripts/check_floorplan.tcl
@@ -457,16 +483,34 @@ export STRIP_SCAN_OUT
 
 # sign-off
 
-# Every result is rebuilt first, then the sign-off command and the project's own checks run.
-# Each check runs whatever failed before it, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-floorplan-routed check-spares four-state scan-shift seam-timing block-report views-compare lef-check
+# Every result is rebuilt first, then the sign-off command of both speed grades and the
+# project's own checks run. The two grades' sign-offs run side by side, each at SIGNOFF_THREADS,
+# unless SIGNOFF_SIDE_BY_SIDE=0. Each check runs whatever failed before it, and the target fails
+# if any of them failed.
+CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_900.toml
+OWN_CHECKS := check-floorplan check-floorplan-routed check-spares four-state scan-shift seam-timing seam-timing-800 \
+	block-report views-compare lef-check
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
+SIGNOFF_THREADS ?= 7
+SIGNOFF_SIDE_BY_SIDE ?= 1
 
 signoff: $(BUILD_DIR)/gds.stamp
-	@failed=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || failed=1; \
+	@failed=0; mkdir -p $(LOGS); pids=""; \
+	for config in $(CONFIGS); do \
+	  log=$(LOGS)/signoff_$$(basename $$config .toml).log; \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $$log 2>&1 & pids="$$pids $$!"; \
+	  else \
+	    signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $$log 2>&1 || failed=1; \
+	  fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(CONFIGS); do \
+	  log=$(LOGS)/signoff_$$(basename $$config .toml).log; echo "== $$config ($$log)"; \
+	  grep -E '^(FAIL|ERROR|OPEN) ' $$log; tail -n 3 $$log; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; \
 	done; \
@@ -490,6 +534,7 @@ ci:
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
+	signoff run signoff/$(DESIGN)_900.toml --only lock,design --out build/signoff_function_900 -j $(THREADS)
 
 ci-gates:
 	$(MAKE) --no-print-directory sim
@@ -506,7 +551,7 @@ ci-early: early
 ci-floorplan: check-floorplan
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff_function build/signoff_early $(CI_RESULTS)
+	rm -rf $(BUILD_DIR) build/signoff_function build/signoff_function_900 build/signoff_early $(CI_RESULTS)
 
 # reset and scan checks: four-state simulation after reset, scan shift on the placed netlist
 # Each prints PASS or FAIL lines and exits 1 on a failure. A *-case target runs the check on
@@ -615,7 +660,7 @@ scan-shift-case: $(SCAN_MODELS)/cells.v
 # Each reads BUILD_DIR's final views, prints PASS or FAIL lines and exits 1 on a failure. A
 # *-case target passes only when its check fails on the bad input from tests/cases.
 
-.PHONY: seam-timing seam-timing-case block-report block-report-case
+.PHONY: seam-timing seam-timing-800 seam-timing-case block-report block-report-case
 
 SEAM_DIR := $(CHECK_DIR)/seam
 REPORT_DIR := $(CHECK_DIR)/report
@@ -648,6 +693,10 @@ endef
 
 seam-timing:
 	@$(call seam_timing,$(SEAM_DIR),slow fast,)
+
+# the same at the 800 MHz grade
+seam-timing-800:
+	@$(MAKE) --no-print-directory seam-timing CLK_PERIOD=1250 SEAM_DIR=$(SEAM_DIR)_800
 
 seam-timing-case:
 	@dir=$(SEAM_DIR)/case; mkdir -p $$dir; \
@@ -696,23 +745,28 @@ VIEW_DIR := $(BUILD_DIR)/views
 VIEW_NAMES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
 VIEW_LEF := $(VIEW_DIR)/$(DESIGN).lef
 VIEW_LIBS := $(foreach view,$(VIEW_NAMES),$(VIEW_DIR)/$(DESIGN)_$(view).lib)
-VIEW_SDC := $(VIEW_DIR)/$(DESIGN)_shift.sdc
+# resolved constraints of both modes at both grades, named as the grades' sign-off configurations
+GRADE_NAME_1250 := $(DESIGN)
+GRADE_NAME_1111 := $(DESIGN)_900
+SDC_SESSIONS := $(foreach mode,func shift,$(foreach period,1250 1111,$(mode)_layout_$(period)))
+sdc_name = $(GRADE_NAME_$(word 3,$(subst _, ,$(1))))_$(word 1,$(subst _, ,$(1))).sdc
+VIEW_SDCS := $(foreach session,$(SDC_SESSIONS),$(VIEW_DIR)/$(call sdc_name,$(session)))
 VIEWS_INPUTS := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.tcl flow/corners.tcl \
 	$(SDC_FILE) /opt/signoff/sdc.tcl
 # A session is named MODE_CORNER. The abstract is written in the functional session at SS, and
-# the shift mode's constraints in a session with the layout's corners.
-VIEW_SESSIONS := $(VIEW_NAMES) shift_layout
+# each mode's constraints in a session MODE_layout_PERIOD with the layout's corners.
+VIEW_SESSIONS := $(VIEW_NAMES) $(SDC_SESSIONS)
 VIEW_OUTPUTS_func_SS := $(VIEW_DIR)/$(DESIGN)_func_SS.lib $(VIEW_LEF)
-VIEW_OUTPUTS_shift_layout := $(VIEW_SDC)
-view_outputs = $(or $(VIEW_OUTPUTS_$(1)),$(VIEW_DIR)/$(DESIGN)_$(1).lib)
-view_session = VIEW_MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) VIEW_DIR=$(VIEW_DIR)
+view_outputs = $(or $(VIEW_OUTPUTS_$(1)),$(if $(word 3,$(subst _, ,$(1))),$(VIEW_DIR)/$(call sdc_name,$(1)),$(VIEW_DIR)/$(DESIGN)_$(1).lib))
+view_session = VIEW_MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) VIEW_DIR=$(VIEW_DIR) \
+	$(if $(word 3,$(subst _, ,$(1))),CLK_PERIOD=$(word 3,$(subst _, ,$(1))) VIEW_SDC_NAME=$(call sdc_name,$(1)))
 
 $(BUILD_DIR)/views_%.stamp: $(BUILD_DIR)/finish.stamp $(filter-out $(BUILD_DIR)/%,$(VIEWS_INPUTS)) $(RULES)
 	$(call stage,$(VIEWS_INPUTS),$(call view_session,$*) $(PNR) flow/views.tcl,$(call view_outputs,$*),$(LOGS)/views_$*.log)
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views_%.stamp ;
 $(VIEW_LEF): $(BUILD_DIR)/views_func_SS.stamp ;
-$(VIEW_SDC): $(BUILD_DIR)/views_shift_layout.stamp ;
+$(VIEW_DIR)/$(DESIGN)%.sdc: $(foreach session,$(SDC_SESSIONS),$(BUILD_DIR)/views_$(session).stamp) ;
 
 views: $(foreach session,$(VIEW_SESSIONS),$(BUILD_DIR)/views_$(session).stamp)
 
@@ -786,9 +840,8 @@ handoff: $(BUILD_DIR)/gds.stamp views
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
-	cp $(BUILD_DIR)/final.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 	cp $(BUILD_DIR)/spares.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt
-	cp $(VIEW_SDC) $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_DIR)/
+	cp $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_DIR)/
 	python3 scripts/pin_table.py $(VIEW_LEF) $(HANDOFF_DIR)
 	@( $(call views_compare,$(COMPARE_DIR),$(VIEW_NAMES),) ) > $(HANDOFF_DIR)/views_compare.txt; status=$$?; \
 	cat $(HANDOFF_DIR)/views_compare.txt; \

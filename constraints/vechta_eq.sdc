@@ -2,9 +2,24 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
+# The speed grade: the period of clk in ps, 1250 for 800 MHz or 1111 for 900 MHz
+# (specification, section "Speed grades"). Each sign-off configuration's modes set it, and the
+# layout is built with the 900 MHz value. It has no default, so that no reader of this file
+# times a grade that nobody chose.
+if {[info exists ::CLK_PERIOD]} {
+    set grade_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set grade_period $::env(CLK_PERIOD)
+} else {
+    error "CLK_PERIOD (the period of clk in ps, 1250 or 1111) is not set"
+}
+if {![string is double -strict $grade_period] || $grade_period < 1000 || $grade_period > 1250} {
+    error "CLK_PERIOD must be a period in ps from 1000 to 1250, not '$grade_period'"
+}
+
 switch -- $mode {
     func {
-        set clk_period 1250
+        set clk_period $grade_period
         set pclk_period 10000
         set scan_hold 0
     }
@@ -80,6 +95,18 @@ set_input_delay {*}$core_side -max $scan_budget $scan_ports_in
 set_input_delay {*}$core_side -min 0 $scan_ports_in
 set_output_delay {*}$core_side -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+# The layout's stages free scan_en, so that its tree is sized and both shift and capture are
+# timed. Its clk-referenced delay would then also be timed to the SE pins of the pclk scan
+# flops, and at a clk period that does not divide 10 ns (1111 ps: nine periods make 9,999 ps)
+# in a 1 ps window, about -1 ns on every such pin. In the functional mode those pins are timed
+# against pclk instead, from a pclk-referenced delay of the same 40%. In the sign-off modes
+# scan_en is held, and both lines then time nothing; the shift mode runs both clocks at 10 ns.
+if {$mode eq "func"} {
+    set_input_delay {*}$apb_side -max [expr {0.4 * $pclk_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_side -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # pclk: APB
 set apb_in [get_ports {presetn psel penable pwrite paddr* pwdata*}]
@@ -91,8 +118,8 @@ set_output_delay {*}$apb_side -min 0 $apb_out
 
 # clock-domain crossings
 # Every path between clk and pclk ends at a synchronizer's first stage or starts at a word that
-# the other side holds still while it is sampled. Each gets a bound of one core period without
-# clock latency, so the wire stays short whatever the trees do, and no hold check, since the
+# the other side holds still while it is sampled. Each gets a bound of one core period of the
+# grade without clock latency, in both modes, so the wire stays short whatever the trees do, and no hold check, since the
 # clocks have no phase relation.
 set pclk_first_stages [get_pins -hierarchical u_apb*meta_q*/D]
 set apb_names [lmap pin $pclk_first_stages { get_full_name $pin }]
@@ -104,21 +131,21 @@ set apb_held [get_cells -hierarchical {u_apb*apb_addr* u_apb*apb_wdata* u_apb*ap
 set core_held [get_cells -hierarchical {u_regs*core_rdata* u_regs*core_err*}]
 
 # request into the core synchronizer
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to $clk_first_stages
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks pclk] -to $clk_first_stages
 # request: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
 
 # acknowledge and interrupt into the APB synchronizers
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $pclk_first_stages
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to $pclk_first_stages
 # acknowledge and interrupt: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks clk] -to $pclk_first_stages
 
 # held address, write data and write flag, read by the core after the synchronized request
-set_max_delay 1250 -ignore_clock_latency -from $apb_held -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from $apb_held -to [get_clocks clk]
 # held command: asynchronous, no hold relation
 set_false_path -hold -from $apb_held -to [get_clocks clk]
 
 # held read data and error flag, read by the APB side after the synchronized acknowledge
-set_max_delay 1250 -ignore_clock_latency -from $core_held -to [get_clocks pclk]
+set_max_delay $grade_period -ignore_clock_latency -from $core_held -to [get_clocks pclk]
 # held answer: asynchronous, no hold relation
 set_false_path -hold -from $core_held -to [get_clocks pclk]

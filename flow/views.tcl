@@ -1,7 +1,8 @@
 # VIEW_MODE is func or shift. CORNER is SS, TT or FF for a timing view, one corner a session:
 # with several corners loaded, the model generator gives every view the slow corner's
-# clock-to-output. CORNER=layout writes the mode's resolved constraints instead. The SS session
-# of the functional mode also writes the LEF abstract.
+# clock-to-output. CORNER=layout writes the mode's resolved constraints instead, at the grade
+# that CLK_PERIOD gives, as VIEW_SDC_NAME. The SS session of the functional mode also writes the
+# LEF abstract.
 set mode $::env(VIEW_MODE)
 set corner $::env(CORNER)
 if {$mode ni {func shift} || $corner ni {SS TT FF layout}} {
@@ -25,7 +26,7 @@ if {$corner eq "layout"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $view_dir/vechta_eq_$mode.sdc
+  write_sdc -no_timestamp $view_dir/$::env(VIEW_SDC_NAME)
   exit
 }
 

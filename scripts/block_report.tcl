@@ -3,6 +3,7 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/corners.tcl
 source $flow_dir/clock_report.tcl
+source [file join [file dirname [info script]] cell_units.tcl]
 
 set max_slvt_share 25.0
 set max_insertion 350.0
@@ -91,6 +92,23 @@ if {[dict get $count cells] == 0} {
   result [expr {$share <= $max_slvt_share}] slvt_share [format "%d of %d cells (%.1f%%, %.1f%% of their area), limit %.0f%%" \
     [dict get $count slvt] [dict get $count cells] $share \
     [expr {100.0 * [dict get $area slvt] / [dict get $area cells]}] $max_slvt_share]
+}
+
+# threshold mix by unit
+set by_unit [dict create]
+dict for {name unit} [cell_units $block] {
+  regexp {_ASAP7_75t_(L|R|SL)$} [[[$block findInst $name] getMaster] getName] -> vt
+  if {![dict exists $by_unit $unit]} {
+    dict set by_unit $unit [dict create L 0 R 0 SL 0]
+  }
+  dict with by_unit $unit { incr $vt }
+}
+puts [format "%-16s %7s %7s %7s %7s %7s" unit cells SLVT LVT RVT "SLVT %"]
+foreach unit [lsort [dict keys $by_unit]] {
+  set mix [dict get $by_unit $unit]
+  set total [expr {[dict get $mix L] + [dict get $mix R] + [dict get $mix SL]}]
+  puts [format "%-16s %7d %7d %7d %7d %7.1f" $unit $total [dict get $mix SL] [dict get $mix L] \
+    [dict get $mix R] [expr {100.0 * [dict get $mix SL] / $total}]]
 }
 
 # extracted timing, as at the end of the flow

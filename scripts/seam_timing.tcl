@@ -227,8 +227,12 @@ read_verilog $netlist
 read_verilog $pair_netlist
 link_design vechta_$scope
 
-# clocks
-set clk_period 1250
+# clocks, at the grade's clk period in ps
+if {![info exists ::env(CLK_PERIOD)]} {
+  result 0 inputs "CLK_PERIOD (the clk period in ps) is not set"
+  finish
+}
+set clk_period $::env(CLK_PERIOD)
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -314,13 +318,13 @@ foreach pin [get_pins -hierarchical *meta_q*/D] {
 }
 set apb_held [get_cells -hierarchical {u_apb*apb_addr* u_apb*apb_wdata* u_apb*apb_write*}]
 set core_held [get_cells -hierarchical {u_regs*core_rdata* u_regs*core_err*}]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to $clk_first_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to $clk_first_stages
 set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $pclk_first_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $pclk_first_stages
 set_false_path -hold -from [get_clocks clk] -to $pclk_first_stages
-set_max_delay 1250 -ignore_clock_latency -from $apb_held -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $apb_held -to [get_clocks clk]
 set_false_path -hold -from $apb_held -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from $core_held -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from $core_held -to [get_clocks pclk]
 set_false_path -hold -from $core_held -to [get_clocks pclk]
 set sets [list $clk_first_stages $pclk_first_stages $apb_held $core_held]
 result [expr {0 ni [lmap set $sets { llength $set }]}] crossings_$corner [format \
