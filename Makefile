@@ -299,7 +299,7 @@ finish: $(BUILD_DIR)/gds.stamp
 # a stage: TABLE_STAGE=place (place.odb), cts (cts.odb) or routed (final.odb with its SPEF),
 # TABLE_MARGIN in ps (default 0), at CLK_PERIOD
 TABLE_STAGE ?= place
-TABLE_SCAN_EN ?= free
+TABLE_SCAN_EN ?=
 TABLE_DB_place = $(BUILD_DIR)/place.odb
 TABLE_DB_cts = $(BUILD_DIR)/cts.odb
 TABLE_DB_routed = $(BUILD_DIR)/final.odb
@@ -488,7 +488,7 @@ export STRIP_SCAN_OUT
 # unless SIGNOFF_SIDE_BY_SIDE=0. Each check runs whatever failed before it, and the target fails
 # if any of them failed.
 CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_900.toml
-OWN_CHECKS := check-floorplan check-floorplan-routed check-spares four-state scan-shift seam-timing seam-timing-800 \
+OWN_CHECKS := check-floorplan check-floorplan-routed check-spares four-state scan-shift gatesim-900 seam-timing seam-timing-800 \
 	block-report views-compare lef-check
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
@@ -655,6 +655,49 @@ scan-shift-case: $(SCAN_MODELS)/cells.v
 	  else echo "FAIL scan-shift-case $$fault: the check does not fail on the faulty netlist"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# gate-level bench at 900 MHz
+# the sign-off command runs the bench on the netlist at design.json's 1.25 ns only. the netlist
+# keeps the RTL's ports and the bench holds scan_en and scan_in at 0, so it takes the RTL's
+# place as it is. the bench's ICGx1 model stays out: the cell models already define it and
+# every clock gate that the netlist uses.
+
+.PHONY: gatesim-900 gatesim-900-case
+
+GATESIM_900_DIR := $(CHECK_DIR)/gatesim_900
+GATESIM_900_PERIOD := 1.111
+GATESIM_SECONDS ?= 300
+
+# listed miss
+GATESIM_900_MISS_RUN := +test=apb_errors
+GATESIM_900_MISS_MESSAGE := write of 0x00001130 to 0x414 answered OKAY at cycle 337, expected PSLVERR
+GATESIM_900_MISS_REASON := the bench expects its first four APB accesses after the core reset within the \
+	256-cycle initialization sweep, which lasts 284 ns at 1.111 ns against 320 ns at 1.25 ns
+
+# $(call gatesim_900,netlist,work folder,runs, each one word, or none for all of design.json's)
+define gatesim_900
+[ -f $(1) ] || { echo "FAIL gatesim-900: no netlist $(1)"; exit 1; }; \
+rm -rf $(2)/logs; mkdir -p $(2); \
+{ echo $(SCAN_MODELS)/cells.v; echo $(1); grep -v -e '^rtl/' -e '^tb/models/ICGx1_' tb/bench.f; } > $(2)/files.f; \
+GRADE_SIM="$(call SIM_RUN,$(2)/files.f,vechta_eq_tb,$(SIM_GATE_OPTIONS))" GRADE_SECONDS=$(GATESIM_SECONDS) \
+  GRADE_MISS_RUN='$(GATESIM_900_MISS_RUN)' GRADE_MISS_MESSAGE='$(GATESIM_900_MISS_MESSAGE)' \
+  GRADE_MISS_REASON='$(GATESIM_900_MISS_REASON)' \
+  tests/gatesim_grade/run_grade.sh gatesim-900 $(GATESIM_900_PERIOD) $(2) $(3)
+endef
+
+gatesim-900: $(SCAN_MODELS)/cells.v
+	@$(call gatesim_900,$(BUILD_DIR)/final.v,$(GATESIM_900_DIR),)
+
+# the inverter that drives east_res[3] made a buffer must fail single_slot
+gatesim-900-case: $(SCAN_MODELS)/cells.v
+	@dir=$(GATESIM_900_DIR)_case; rm -rf $$dir; mkdir -p $$dir; \
+	python3 tests/cases/invert_result_bit.py $(BUILD_DIR)/final.v 'east_res[3]' $$dir/netlist.v \
+	  || { echo "FAIL gatesim-900-case: no netlist with the fault"; exit 1; }; \
+	( $(call gatesim_900,$$dir/netlist.v,$$dir,+test=single_slot) ) > $$dir/check.log 2>&1; status=$$?; \
+	grep '^FAIL' $$dir/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL gatesim-900 test=single_slot: east_res ' $$dir/check.log; then \
+	  echo "PASS gatesim-900-case: the check fails on east_res[3] inverted"; \
+	else echo "FAIL gatesim-900-case: the check does not fail on east_res[3] inverted, see $$dir/check.log"; exit 1; fi
 
 # seam timing of two abutted copies, and the routed block's figures
 # Each reads BUILD_DIR's final views, prints PASS or FAIL lines and exits 1 on a failure. A

@@ -10,10 +10,12 @@
 # TABLE_OUT     the report (default BUILD_DIR/reports/endpoint_table_STAGE.txt)
 # CLK_PERIOD    the clk period in ps, as the SDC reads it
 #
-# TABLE_SCAN_EN free (default) or held: scan_en as the layout's stages time it, or held low as
-#               the sign-off's functional mode holds it. Held, this timer slows some restorer
-#               arcs behind tie cells by up to 45 ps that the sign-off's timer does not (release
-#               1.2: +16.3 ps held, +63.2 free, +70.8 at sign-off on one restorer endpoint).
+# TABLE_SCAN_EN free or held: scan_en as the layout's stages time it, or held low as the
+#               sign-off's functional mode holds it. Held, this timer slows some restorer arcs
+#               behind tie cells by up to 45 ps that the sign-off's timer does not (release 1.2:
+#               +16.3 ps held, +63.2 free, +70.8 at sign-off on one restorer endpoint), so free
+#               is the default after the tree. At placement the default is held, because the
+#               scan_en tree is then only sized for slew and its SE pins would fill the table.
 #
 # A line of the timer's report that is neither an endpoint nor part of its frame stops the script.
 
@@ -32,7 +34,7 @@ set build_dir $::env(BUILD_DIR)
 set stage [setting TABLE_STAGE place]
 set db_file [setting TABLE_DB $build_dir/place.odb]
 set margin [setting TABLE_MARGIN 0]
-set scan_enable [setting TABLE_SCAN_EN free]
+set scan_enable [setting TABLE_SCAN_EN [expr {$stage eq "place" ? "held" : "free"}]]
 set out [setting TABLE_OUT $build_dir/reports/endpoint_table_$stage.txt]
 if {$stage ni {place cts routed}} {
   error "TABLE_STAGE must be place, cts or routed, not '$stage'"
@@ -126,7 +128,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set f [open $out w]
 puts $f "endpoint table: $db_file, stage $stage, clk period [get_property [get_clocks clk] period] ps"
 puts $f "worst setup at slow [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]] ps"
-puts $f "setup endpoints at slow under $margin ps: [llength $endpoints]"
+puts $f "setup endpoints at slow under $margin ps, scan_en $scan_enable: [llength $endpoints]"
 puts $f [format "%-22s %9s %10s %12s" unit endpoints "worst ps" "total ps"]
 foreach unit [lsort [dict keys $by_unit]] {
   lassign [dict get $by_unit $unit] count worst total
