@@ -285,7 +285,7 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.stamp $(filter-out $(BUILD_DIR)/%,$(E
 
 $(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.stamp $(filter-out $(BUILD_DIR)/%,$(FINISH_INPUTS)) $(RULES)
 	$(call stage,$(FINISH_INPUTS),$(PNR) flow/finish.tcl,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def \
-		$(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc,$(LOGS)/finish.log)
+		$(BUILD_DIR)/final.v,$(LOGS)/finish.log)
 
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/finish.stamp $(filter-out $(BUILD_DIR)/%,$(GDS_INPUTS)) $(RULES)
 	$(call stage,$(GDS_INPUTS),$(GDS_COMMAND),$(BUILD_DIR)/final.gds,$(LOGS)/gds.log)

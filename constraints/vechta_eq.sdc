@@ -48,7 +48,17 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # scan enable is static within a mode: low in functional operation, high while shifting
-set_case_analysis $scan_hold [get_ports scan_en]
+# The layout's stages set SCAN_EN_FREE and leave it free instead, because a net held by case
+# analysis gets no slew repair, and so that both shift and capture paths are timed.
+set scan_en_free 0
+if {[info exists ::SCAN_EN_FREE]} {
+    set scan_en_free $::SCAN_EN_FREE
+} elseif {[info exists ::env(SCAN_EN_FREE)]} {
+    set scan_en_free $::env(SCAN_EN_FREE)
+}
+if {!$scan_en_free} {
+    set_case_analysis $scan_hold [get_ports scan_en]
+}
 
 # drive and load
 # Timing views are written with SDC_DRIVING_CELL = 0, because the model generator counts the
@@ -95,13 +105,11 @@ set_input_delay {*}$core_side -max $scan_budget $scan_ports_in
 set_input_delay {*}$core_side -min 0 $scan_ports_in
 set_output_delay {*}$core_side -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
-# The layout's stages free scan_en, so that its tree is sized and both shift and capture are
-# timed. Its clk-referenced delay would then also be timed to the SE pins of the pclk scan
-# flops, and at a clk period that does not divide 10 ns (1111 ps: nine periods make 9,999 ps)
-# in a 1 ps window, about -1 ns on every such pin. In the functional mode those pins are timed
-# against pclk instead, from a pclk-referenced delay of the same 40%. In the sign-off modes
-# scan_en is held, and both lines then time nothing; the shift mode runs both clocks at 10 ns.
-if {$mode eq "func"} {
+# Left free, scan_en's clk-referenced delay would also be timed to the SE pins of the pclk scan
+# flops, at a clk period that does not divide 10 ns (nine periods of 1111 ps make 9,999 ps) in
+# a 1 ps window and about -1 ns on every pin. In the functional mode those pins are timed
+# against pclk instead, from a pclk-referenced delay of the same 40%.
+if {$scan_en_free && $mode eq "func"} {
     set_input_delay {*}$apb_side -max [expr {0.4 * $pclk_period}] -add_delay [get_ports scan_en]
     set_input_delay {*}$apb_side -min 0 -add_delay [get_ports scan_en]
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
@@ -117,8 +125,8 @@ set_output_delay {*}$apb_side -max $apb_budget $apb_out
 set_output_delay {*}$apb_side -min 0 $apb_out
 
 # clock-domain crossings
-# Every path between clk and pclk ends at a synchronizer's first stage or starts at a word that
-# the other side holds still while it is sampled. Each gets a bound of one core period of the
+# Every path between clk and pclk ends at a synchronizer's first stage, starts at a word that
+# the other side holds still while it is sampled, or is a scan hop (below). Each gets a bound of one core period of the
 # grade without clock latency, in both modes, so the wire stays short whatever the trees do, and no hold check, since the
 # clocks have no phase relation.
 set pclk_first_stages [get_pins -hierarchical u_apb*meta_q*/D]
@@ -149,3 +157,18 @@ set_false_path -hold -from $apb_held -to [get_clocks clk]
 set_max_delay $grade_period -ignore_clock_latency -from $core_held -to [get_clocks pclk]
 # held answer: asynchronous, no hold relation
 set_false_path -hold -from $core_held -to [get_clocks pclk]
+
+# scan hops between the clocks
+# A lockup latch passes a chain from one clock to the other, and its hop carries data only while
+# shifting, where both clocks run in phase at 10 ns and the shift mode times it. In the
+# functional mode the clocks are asynchronous and SE is low, so the hop gets the crossings'
+# bound and no hold check. Timed against clk as a plain path, its hold relation depends on the
+# grade: a pclk falling edge meets a clk rising edge at 800 MHz (-133 ps on the lockup into
+# clk), and no edge comes within 556 ps at 900 MHz.
+if {$mode eq "func"} {
+    set lockups [get_cells -quiet scan_lockup_*]
+    if {[llength $lockups]} {
+        set_max_delay $grade_period -ignore_clock_latency -from $lockups
+        set_false_path -hold -from $lockups
+    }
+}

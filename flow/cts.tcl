@@ -2,9 +2,8 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
 read_db $::env(BUILD_DIR)/place.odb
+set ::SCAN_EN_FREE 1
 read_sdc $::env(SDC_FILE)
-# scan_en free, as at placement
-unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -329,8 +328,8 @@ estimate_parasitics -placement
 
 # port budgets against the tree
 set ::clock_tree_built 1
+set ::SCAN_EN_FREE 1
 read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 report_clock_tree clk

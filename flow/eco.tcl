@@ -51,9 +51,8 @@ proc extract_and_read {name} {
 # parasitics come before the SDC, and again after it for its loads.
 extract_and_read eco_before
 set ::clock_tree_built 1
+set ::SCAN_EN_FREE 1
 read_sdc $::env(SDC_FILE)
-# scan_en free, as in the stages before, so that shift and capture are both timed
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $build_dir/eco_before.spef

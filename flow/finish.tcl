@@ -62,12 +62,9 @@ foreach corner $corners {
   read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }
 set ::clock_tree_built 1
+set ::SCAN_EN_FREE 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-# constraints for the hand-off, with the port budgets resolved against the routed tree
-write_sdc -no_timestamp $::env(BUILD_DIR)/final.sdc
-# scan_en free again for the reports, as in the stages before
-unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }

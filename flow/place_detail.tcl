@@ -1,10 +1,8 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
 read_db $::env(BUILD_DIR)/spares.odb
+set ::SCAN_EN_FREE 1
 read_sdc $::env(SDC_FILE)
-# scan_en is left free in the flow, because a net held by case analysis gets no slew, and
-# repair then leaves its tree too weak for the SE pins. Sign-off holds it in each mode.
-unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports

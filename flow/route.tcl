@@ -11,9 +11,8 @@ file mkdir $reports
 # The port budgets are read against the tree, so the wires are estimated before the SDC.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+set ::SCAN_EN_FREE 1
 read_sdc $::env(SDC_FILE)
-# scan_en free, as at placement
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # global route

@@ -14,8 +14,8 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $view_dir
 
 # resolved constraints
-# They are written as finish.tcl writes final.sdc, with the layout's two corners and the SDC's
-# driving cell, so that the constraints of both modes resolve their port budgets alike.
+# They are written with the layout's two corners and the SDC's driving cell, so that the
+# constraints of both modes and both grades resolve their port budgets alike.
 if {$corner eq "layout"} {
   source [file join [file dirname [info script]] corners.tcl]
   read_db $build_dir/final.odb

@@ -45,6 +45,9 @@ if {![file readable $db_file]} {
 file mkdir [file dirname $out]
 
 read_db $db_file
+if {$scan_enable eq "free"} {
+  set ::SCAN_EN_FREE 1
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "place"} {
   estimate_parasitics -placement
@@ -75,9 +78,6 @@ if {$stage eq "place"} {
 }
 
 
-if {$scan_enable eq "free"} {
-  unset_case_analysis [get_ports scan_en]
-}
 
 # setup endpoints under the margin at the slow corner
 with_output_to_variable text [list report_checks -path_delay max -scenes slow \

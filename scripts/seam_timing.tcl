@@ -326,6 +326,11 @@ set_max_delay $clk_period -ignore_clock_latency -from $apb_held -to [get_clocks 
 set_false_path -hold -from $apb_held -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from $core_held -to [get_clocks pclk]
 set_false_path -hold -from $core_held -to [get_clocks pclk]
+set lockups [get_cells -quiet -hierarchical scan_lockup_*]
+if {[llength $lockups]} {
+  set_max_delay $clk_period -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
+}
 set sets [list $clk_first_stages $pclk_first_stages $apb_held $core_held]
 result [expr {0 ni [lmap set $sets { llength $set }]}] crossings_$corner [format \
   "%d clk and %d pclk first stages, %d and %d held registers" {*}[lmap set $sets { llength $set }]]
