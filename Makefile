@@ -753,7 +753,7 @@ seam-timing-case:
 # $(call block_report,log,more variables)
 define block_report
 mkdir -p $(dir $(1)); $(2) $(CHECK_PNR) scripts/block_report.tcl > $(1) 2>&1; status=$$?; \
-grep -E '^(PASS|FAIL|utilization)' $(1); \
+grep -E '^(PASS|FAIL|utilization|unit |u_|\(top\))' $(1); \
 grep -q '^block report: ' $(1) || { echo "FAIL block report: no result, see $(1)"; tail -n 3 $(1); status=1; }; \
 if [ $$status -eq 0 ]; then echo "PASS block-report: $(BUILD_DIR)"; else echo "FAIL block-report: $(BUILD_DIR)"; fi; \
 exit $$status

@@ -34,8 +34,6 @@ set group_mix {
   flop  SDFHx1_ASAP7_75t_L  1
 }
 set tie_master_name TIELOx1_ASAP7_75t_L
-# about one spare in a hundred placed cells
-set spare_share 0.01
 # bins for the cell density
 set bin 5.4
 
@@ -66,8 +64,12 @@ foreach inst [$block getInsts] {
     incr placed_cells
   }
 }
-set groups [expr {max(1, round($spare_share * $placed_cells / $group_cells))}]
-puts "placed cells $placed_cells: $groups groups of $group_cells spares and a tie cell"
+# 31 groups, one spare in a hundred placed cells of release 1.2. The count stays fixed since
+# then: at 1% of its own placed cells the layout built at 900 MHz took 32 groups, and the chip's
+# list of spares is planned for 527 cells.
+set groups 31
+puts [format "placed cells %d: %d groups of %d spares and a tie cell, %.2f%% of them" $placed_cells \
+  $groups $group_cells [expr {100.0 * $groups * $group_cells / $placed_cells}]]
 
 # channels and spine
 # Macro keep-outs are the hard blockages round the macros; their union in x gives the macro
