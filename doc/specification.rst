@@ -2,13 +2,13 @@
 Vechta-EQ specification
 =======================
 
-Vechta-EQ is the multipath equalizer of a four-antenna FM receiver, hardened as one flat
-ASAP7 macro (``vechta_eq``) that runs at 800 MHz. Four identical instances abut from west to
-east, one per antenna. Each instance takes its own antenna's samples from a cascade sample
+Vechta-EQ is the multipath equalizer of a four-antenna FM receiver, hardened as one flat ASAP7
+macro (``vechta_eq``) that runs at 800 MHz or 900 MHz. Four identical instances abut from west
+to east, one per antenna. Each instance takes its own antenna's samples from a cascade sample
 bus, equalizes 128 channel slots of complex baseband, and inserts its results into a cascade
 result bus. The equalizer of a slot is a fractionally spaced feedforward filter followed by a
-feedback filter that cancels echoes rebuilt from restored phasors. Both filters are adapted
-by the constant-envelope error with a power-of-two step. An echo search measures the envelope
+feedback filter that cancels echoes rebuilt from restored phasors. Both filters are adapted by
+the constant-envelope error with a power-of-two step. An echo search measures the envelope
 autocorrelation of one slot at a time, and an APB slave configures the block.
 
 The algorithm follows the constant modulus algorithm and its fractionally spaced form
@@ -28,7 +28,7 @@ registers and the memory map are given in the Vechta-EQ interface specification.
    * - Item
      - Value
    * - Core clock (``clk``)
-     - 800 MHz, 1.25 ns
+     - 800 MHz (1.25 ns) or 900 MHz (1.111 ns), two speed grades of one layout
    * - APB clock (``pclk``)
      - 100 MHz, asynchronous to ``clk``
    * - Channel slots
@@ -501,9 +501,9 @@ qualified by one:
 * the held read data and error flag, read only once the synchronized acknowledge is seen,
 * the interrupt level (``clk`` to ``pclk``).
 
-Each crossing path is bounded by a maximum delay of 1.25 ns without clock latency and has no
-hold check. The core's ready status does not cross, because an access during the sweep is
-answered by the core itself with an error.
+Each crossing path is bounded by a maximum delay of one ``clk`` period of the speed grade
+(1.25 or 1.111 ns) without clock latency and has no hold check. The core's ready status does
+not cross, because an access during the sweep is answered by the core itself with an error.
 
 Floorplan
 =========
@@ -706,13 +706,151 @@ power analysis of the workload's activity replaces it. At 0.7 V this is (18 + 30
 = 69 mA, about 3 mA per M9 VDD strap, and 4.3 mA for each SRAM, which reaches the macro's M4
 supply pins through the M5 straps over it.
 
+Speed grades
+============
+
+The block has two speed grades, 800 MHz and 900 MHz, which share one layout. The layout is
+built and repaired at 900 MHz, and each grade is signed off on it by a sign-off configuration
+of its own, with a functional and a shift mode.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 12 12 12 18 18 28
+
+   * - Grade
+     - ``clk`` period
+     - ``pclk`` period
+     - Shift mode
+     - Power on the workload at TT
+     - Sign-off configuration
+   * - 800 MHz
+     - 1.25 ns
+     - 10 ns
+     - 100 MHz on both clocks
+     - at most 32.0 mW
+     - ``vechta_eq`` (``signoff/vechta_eq.toml``)
+   * - 900 MHz
+     - 1.111 ns
+     - 10 ns
+     - 100 MHz on both clocks
+     - at most 33.6 mW
+     - ``vechta_eq_900`` (``signoff/vechta_eq_900.toml``)
+
+The slot-sample rate is fixed, so the frame cadence stays at 16 ``clk`` cycles per result at
+both grades. At 900 MHz a slot-sample lasts 900 / 50 = 18 cycles, and in full traffic the
+pipeline is idle in about one cycle in nine. The latencies seen at the ports are the same in
+cycles at both grades. The lanes, the combine and the phasor generators keep their latencies
+(section "Data flow"), and logic may only move between their existing stages. The restorer
+may take more stages as long as its output still comes before the late read and write of the
+state word (design review S1).
+
+Budgets at 900 MHz
+------------------
+
+The budgets of section "Timing budgets" are those of the 800 MHz grade. The 900 MHz budgets
+are derived from them in the same way, at SS with 35 ps of setup and 10 ps of hold
+uncertainty, 5% on-chip variation, and 10% on the SRAM's delays for its typical-only view.
+The delays outside the block do not change with the grade. The cascade ports keep 810 ps of
+input and output delay, because the chip's routes at the ends of the array do not get faster
+with the clock. ``rst_n`` keeps 600 ps and the APB ports 4.5 ns.
+
+.. list-table:: Budgets at 900 MHz
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Derivation
+     - Budget
+   * - west pin to W register
+     - 1111 − 810 (input delay) − 35
+     - 266 ps less setup (405 ps at 800 MHz)
+   * - E register to east pin
+     - 1111 − 810 (output delay) − 35
+     - 266 ps including clock-to-output (405 ps at 800 MHz)
+   * - W to M, M to E
+     - one cycle each for about 125 um of wire and the merge
+     - about 960 ps
+   * - SRAM clock to word register
+     - as at 800 MHz, within 1111 − 35
+     - about 225 ps used of 1,076 ps
+   * - register to SRAM input
+     - 1111 − 50 (early macro clock) − 50 (macro setup) − 35
+     - 976 ps
+   * - lane or restorer stage
+     - 1111 − 35 − clock-to-output, setup, derate and a wire allowance
+     - about 760 ps of logic
+   * - ``rst_n`` pin to ``rst_pin_q``
+     - 1111 − 600 − 35
+     - 476 ps
+   * - APB ports
+     - 10,000 − 4,500 − 35
+     - 5,465 ps
+   * - crossings between ``clk`` and ``pclk``
+     - maximum delay without clock latency, one ``clk`` period
+     - 1,111 ps
+   * - scan ports (shift mode)
+     - 40% of 10 ns outside the block
+     - 6 ns less uncertainty
+
+The paths inside the block lose 139 ps, the difference of the two periods. The SRAM paths
+have room for it. Release 1.2 had +394.2 ps of input setup slack and +809.1 ps of read setup
+slack at SS at 800 MHz (section "Clock tree"), which become about +255 ps and +670 ps at
+900 MHz. Both rest on the SRAM's typical-only view. The SRAM clock offset is set by the input
+hold at FF and does not change with the grade.
+
+The crossings between ``clk`` and ``pclk`` are each bounded by one ``clk`` period of the grade,
+1.111 ns at 900 MHz, by ``set_max_delay -ignore_clock_latency``, and their hold checks are cut
+by ``set_false_path -hold``. The longest crossing of release 1.2 takes about 184 ps.
+
+Power at 900 MHz
+----------------
+
+The power limits hold on the sign-off workload at TT. At 800 MHz the limit is 32.0 mW. Only
+the part of it that the clock drives scales with the frequency, because the fixed 18 mW of the
+six SRAMs and about 0.8 mW of SRAM leakage do not. The 900 MHz limit is therefore
+18.8 + (32.0 − 18.8) × 9/8 = 33.65 mW, rounded down to 33.6 mW. Scaled in the same way, the
+29.9 mW of release 1.2 would be about 18.8 + (29.9 − 18.8) × 9/8 = 31.3 mW at 900 MHz, before
+the leakage of the cells that move to SLVT. The SRAM power goal (at most 22.2 mW) belongs to
+the 800 MHz configuration.
+
+Choice of the grade in the constraints
+--------------------------------------
+
+One SDC (``constraints/vechta_eq.sdc``) serves both grades. It takes the ``clk`` period in ps
+from ``CLK_PERIOD``, 1250 or 1111, read as the Tcl variable ``::CLK_PERIOD`` or, if that does
+not exist, as the environment variable ``CLK_PERIOD``. There is no default, and the SDC stops
+with an error when neither is set. Both modes of each sign-off configuration (``func`` and
+``shift``) set it, and the layout is built and repaired at 1111, the build's default
+(``CLK_PERIOD ?= 1111``). In the shift mode both clocks run at 10 ns, and the crossing bound
+stays the grade's ``clk`` period in both modes.
+
+The layout's stages set ``SCAN_EN_FREE``. The SDC then leaves ``scan_en`` without case
+analysis, so that its buffer tree is sized and both the shift and the capture paths are timed.
+The input delay of ``scan_en`` is referenced to ``clk``, and it then also reaches the SE pins of
+the 66 ``pclk`` scan flops. At 1111 ps the 10 ns ``pclk`` period is not a whole number of
+``clk`` periods (nine periods are 9,999 ps), so these pins would be timed in a window of 1 ps
+and show about −1 ns each, and they would lead every repair. With ``SCAN_EN_FREE`` set, the
+functional mode therefore adds an input delay on ``scan_en`` referenced to ``pclk`` (40% of the
+``pclk`` period, with ``-add_delay``), and it declares false paths from ``clk`` through
+``scan_en`` to ``pclk`` and from ``pclk`` through ``scan_en`` to ``clk`` (design review S2). The
+sign-off holds ``scan_en`` by case analysis in each mode and reads none of these lines.
+
+The scan chains pass between the clocks through two lockup latches (section "Scan"). In the
+functional mode such a hop carries no data, because SE is low, and the clocks are
+asynchronous. Timed as a plain path, its hold relation would depend on the grade: at 800 MHz a
+falling ``pclk`` edge meets a rising ``clk`` edge, and at 900 MHz no edge comes within 556 ps.
+The functional mode therefore gives the hops out of the lockup latches the crossings' bound of
+one ``clk`` period and no hold check (design review S4). The shift mode, with both clocks in
+phase at 10 ns, times them in full.
+
 Timing budgets
 ==============
 
-The budgets hold at SS, 0.63 V and 100 C, with 35 ps of setup uncertainty, 10 ps of hold
-uncertainty and 5% on-chip variation. Port delays count from the mean clock arrival at the
-port registers, because the chip balances the clock of the array so that neighbouring
-instances and the chip's registers see that edge at the same time.
+The table gives the budgets of the 800 MHz grade, and section "Speed grades" derives those of
+the 900 MHz grade. The budgets hold at SS, 0.63 V and 100 C, with 35 ps of setup uncertainty,
+10 ps of hold uncertainty and 5% on-chip variation. Port delays count from the mean clock
+arrival at the port registers, because the chip balances the clock of the array so that
+neighbouring instances and the chip's registers see that edge at the same time.
 
 .. list-table::
    :header-rows: 1
@@ -835,8 +973,24 @@ sign-off.
 Threshold voltages
 ------------------
 
-Flops and most logic are LVT, with RVT where slack allows. SLVT is at most 25% of cells, and
-15% is the aim.
+One threshold plan serves both speed grades, because the layout is built at 900 MHz. Flops and
+clock buffers start in LVT, the first threshold that synthesis reads, and the layout's clock
+tree is built as section "Clock tree" describes. The logic is mapped across LVT, RVT and SLVT.
+SLVT goes where the paths need it, in the lanes' update and filter products, the restorer's
+CORDIC stages, the phasor generators' angle paths and the echo search's products. The other
+logic is LVT, or RVT where slack allows. SLVT is held to at most 25% of
+cells, with an aim of 20%. The measured share by unit is given by the block report (``make
+block-report``) and by ``make endpoint-table``.
+
+A threshold swap keeps a cell's area, while upsizing and buffering add to it. The routed
+utilization must stay within 52.5% to 53.5%, and release 1.2 routed at 53.31%, which leaves
+about 90 um² for added cells.
+
+An SLVT flop launches sooner than an LVT one. On the scan chains, where one flop's QN drives
+the next flop's SI, an SLVT launching flop takes about 5 ps of hold from its neighbour. Hold
+repair and the post-route ECO therefore keep at least +10 ps of hold at FF with as many
+buffers as that takes, without a cap, and the buffers' area counts in the utilization (design
+review S3).
 
 Scan
 ====
@@ -871,11 +1025,13 @@ detailed placement, so that the logic is legalized round them.
 Count
 -----
 
-About one cell in a hundred: the number of groups is the placed cell count at that stage times
-0.01, divided by the 16 spares of a group, rounded. The area is about 1.8 um2 a group, 0.12% of
-the core, which the utilization band of 52.5 to 53.5% takes with the ECO's cells. Release 1.2
-placed 31 groups from 49,968 cells at that stage, 527 cells with the tie cells, 1.0% of the
-52,562 cells of the routed layout (run record "Release 1.2").
+About one cell in a hundred. Release 1.2 took the number of groups from the placed cell count
+at that stage times 0.01, divided by the 16 spares of a group, and placed 31 groups from 49,968
+cells, 527 cells with the tie cells, 1.0% of the 52,562 cells of its routed layout (run record
+"Release 1.2"). The count is fixed at 31 groups since then, because the chip plans its fixes
+against a list of that size: by the same rule the layout built at 900 MHz, with 50,793 cells at
+that stage, would have taken 32. The area is about 1.8 um2 a group, 0.12% of the core, which
+the utilization band of 52.5 to 53.5% takes with the ECO's cells.
 
 Mix
 ---
@@ -966,8 +1122,11 @@ extracted tree, ``scan_en`` free so that shift and capture are both timed.
   2 ps. Sign-off read FF hold 0.5 ps below the flow's extraction on release 1.0, and a copy
   in the abutted pair reads up to 0.8 ps below the block alone, so the guard keeps the margin
   as sign-off and the pair see it.
-* Only endpoints under a margin are repaired. Setup repair sizes cells on the failing paths,
-  keeping buffers and cloning nothing. Hold repair puts one buffer (``BUFx2``, RVT) right
+* Only endpoints under a margin are repaired. Setup repair swaps cells on the failing paths to
+  another threshold voltage and does nothing else, so every cell keeps its outline and its
+  wires. With sizing as well, the repair command took back some of its trials and left their
+  nets unwired, and on the first release 1.3 build 340 nets that no change names were routed
+  again. Hold repair puts one buffer (``BUFx2``, RVT) right
   before the failing pin, next to its flop, if the endpoint's setup slack at SS stays above
   its margin with the buffer's delay; an endpoint still under the aim gets another, for at
   most four rounds. An endpoint left unmended is named in the log.
@@ -976,8 +1135,8 @@ extracted tree, ``scan_en`` free so that shift and capture are both timed.
   wires. Every other routed net is held while the router runs.
 * The log names each change (instance, cell, nets, place) in ``reports/eco_changes.txt``.
   ``scripts/compare_routes.py`` compares the wiring before and after, net by net: a net that
-  no change names must keep its pins, and each one whose wires the router moved to make way
-  is listed.
+  no change names must keep its pins, in any order, and each one whose wires the router moved
+  to make way is listed.
 * With no endpoint under a margin the stage copies the routed database unchanged and says
   so. New slew, capacitance or fanout violations, antenna violations or wiring faults stop it.
 
@@ -1090,9 +1249,21 @@ when the checks fail there.
        the clock-tree stage and the stages after it
      - ``make cts``
    * - seam timing
-     - flat setup and hold of two abutted copies at SS and FF, and of the block alone
-     - ``make seam-timing``
+     - flat setup and hold of two abutted copies at SS and FF, and of the block alone, at
+       900 MHz and at 800 MHz
+     - ``make seam-timing``, ``make seam-timing-800``
+   * - gate-level runs at 900 MHz
+     - the twelve testbench runs on the routed netlist with ``clk`` at 1.111 ns, zero delay.
+       The sign-off runs the netlists at the period of the design description (1.25 ns) for
+       both grades. ``+test=apb_errors`` fails at 1.111 ns and is listed as a miss: it expects
+       its first four APB accesses after the core reset inside the 256-cycle initialization
+       sweep, which lasts 320 ns at 800 MHz but 284 ns at 900 MHz, so its fourth access is
+       answered after the sweep. The other eleven must pass, and the miss must keep its
+       message.
+     - ``make gatesim-900``
 
 The SLVT share, the spare cells and the comparison of the Liberty views at SS, TT and FF with
 the routed macro (port setup, hold and clock-to-output within 10 ps) are further checks run by
-``make signoff``. Figures that rest on the SRAM's typical-only view are estimates.
+``make signoff``, as is the block report, which gives the threshold mix by unit. ``make
+endpoint-table`` tabulates the setup endpoints by unit at placement, after the clock tree or on
+the routed layout. Figures that rest on the SRAM's typical-only view are estimates.

@@ -2,8 +2,9 @@
 #
 # Reads the routed database, extracts it and times it at the slow and the fast corner. Only
 # endpoints below the margins are repaired: hold at the fast corner below the hold margin and
-# its guard, setup at the slow corner below the setup margin. Setup repair sizes cells on the
-# failing paths; hold repair puts a buffer right before the failing pin. The new and resized
+# its guard, setup at the slow corner below the setup margin. Setup repair only swaps cells on
+# the failing paths to another threshold voltage; hold repair puts a buffer right before the
+# failing pin. The new and resized
 # cells are legalized with every other cell locked, the nets whose pins changed lose their
 # wires and are routed again, incrementally, while every other routed net is held. Each change
 # (instance, cell, nets) goes to reports/eco_changes.txt, and eco_before.def and eco.def let
@@ -170,17 +171,19 @@ set before [netlist_state]
 write_def $build_dir/eco_before.def
 
 # repair
-# Setup first, by the repair command with buffers that stand kept and no gate cloned, so that
-# changes stay on the failing paths. Then hold, endpoint by endpoint: a buffer goes in right
-# before the failing pin, next to its flop, as long as the endpoint's setup slack at the slow
-# corner keeps the setup margin and its hold slack at the fast corner is under the aim.
+# Setup first, by threshold swaps alone, which keep every cell's outline and wires. With sizing
+# as well, the repair command took back some of its trials and left the nets of those cells
+# unwired: on the first release 1.3 build 340 nets that no change names were routed again.
+# Then hold, endpoint by endpoint: a buffer goes in right before the failing pin, next to its
+# flop, as long as the endpoint's setup slack at the slow corner keeps the setup margin and its
+# hold slack at the fast corner is under the aim.
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
 set start [clock seconds]
 if {[llength $below_setup]} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
   set below_hold [endpoints_below hold fast $hold_aim]
 }
 # The incremental global route starts after the setup repair, so that cells that only changed

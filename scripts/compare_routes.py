@@ -39,8 +39,12 @@ def read_nets(path):
 
 
 def connections(entry):
-    """The head of a net's entry: its name and pins, before the first '+'."""
-    return entry.split(' + ', 1)[0]
+    """The net's name and its pins, in any order: a pin taken off a net and put back is listed
+    last, which changes no connection."""
+    head = entry.split(' + ', 1)[0]
+    name = head.split()[1]
+    pins = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)
+    return name, frozenset(pins)
 
 
 def wire_lines(entry):
@@ -74,7 +78,9 @@ def main():
     touched = read_changes(sys.argv[3])
     unknown = {net for net in touched if net not in before and net not in after}
     changed = sorted(net for net in before
-                     if net not in touched and before[net] != after.get(net))
+                     if net not in touched and (net not in after
+                                                or connections(before[net]) != connections(after[net])
+                                                or wire_lines(before[net]) != wire_lines(after[net])))
     added = sorted(net for net in after if net not in before and net not in touched)
     rerouted = sorted(net for net in touched if net in before and before[net] != after.get(net))
     print(f'nets before {len(before)}, after {len(after)}; named by the changes {len(touched)}, '
@@ -87,7 +93,8 @@ def main():
     if added:
         print(f'FAIL new_nets: {len(added)} nets that no change names: ' + ' '.join(added[:10]))
         faults += 1
-    reconnected = [net for net in changed if connections(before[net]) != connections(after.get(net, ''))]
+    reconnected = [net for net in changed
+                   if net not in after or connections(before[net]) != connections(after[net])]
     moved = [net for net in changed if net not in reconnected]
     kept = len(before) - len(touched & set(before)) - len(changed)
     if reconnected:
