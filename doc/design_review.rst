@@ -19,6 +19,13 @@ into a directed bench run and run on the design as it then stood. R11 failed the
 fixed in the specification, the model and the RTL. R12 passed, because the fix of R4 already
 covered it.
 
+S1 to S3 came from a reading of the plan for the 900 MHz speed grade, worked by reading and
+arithmetic from the figures of release 1.2. Nothing was run for them. On the release 1.2
+layout the worst setup path would fall 74 ps short at 1.111 ns by the sign-off's figure
+(+65.1 ps at 1.25 ns). The layout's own report puts the shortfall at 83 ps, and the sign-off's
+figure is the one that binds. S4 came from the 800 MHz sign-off of the first layout built at
+900 MHz.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -231,6 +238,69 @@ covered it.
      - ``make restart-first-frame`` (seen to fail with the flag on bit 241,
        ``make restart-first-frame-case``); the locked bench's runs from random and all-ones
        starts of the SRAMs; ``make four-state``; the sign-off's ``goals``
+   * - S1
+     - A register stage in the lanes or the phasor generators changes the result latency. A
+       stage in a lane's update product makes LANE_SUM_LATENCY 8, so SUM_TIME becomes 34,
+       the result word enters the result FIFO at t = 36, and the shortest latency to
+       ``east_res`` becomes 40 cycles. The stream cannot start earlier to make up for it,
+       because WINDOW_LOAD = 11 − 5 − 2 = 4 already equals SHIFT_WRITE, and STREAM_START = 10
+       trips the frame controller's schedule assertion. A stage in the phasor generators makes
+       WINDOW_LOAD 3, so the stream must start at 12, and the result is late by the same
+       cycle. The testbench's
+       ``+test=single_slot`` requires the latency to range over exactly 39 to 54 cycles. A
+       lane stage of about 280 scan flops (about 102 um²) would also take the routed
+       utilization past 53.5%.
+     - high
+     - The latencies of the lanes, the combine and the phasor generators stay as they are, and
+       logic may only move between their existing stages. The restorer may take added stages
+       as long as its output still comes before the late read and write of the state word.
+       Everything else is closed by threshold voltage, sizing and placement.
+     - the testbench, unchanged, in the sign-off's bench and gate-level simulation checks of
+       both grades
+   * - S2
+     - At 1.111 ns the layout's own timing, with ``scan_en`` free, would time ``scan_en`` to
+       the ``pclk`` scan flops against ``clk`` in a window of 1 ps. The arrival is
+       9,999 + 254.6 + 444.4 + 6.0 + 289.1 = 10,993.1 ps against a required time of
+       9,991.2 ps, about −1,002 ps on all 66 endpoints. These would lead the layout's repair,
+       the ECO's list of setup endpoints and the placed report on which RTL changes are
+       judged.
+     - medium
+     - With ``SCAN_EN_FREE`` set by the layout's stages, the SDC's functional mode times
+       ``scan_en`` to the ``pclk`` flops against ``pclk`` and cuts the relation between ``clk``
+       and ``pclk`` through ``scan_en`` (specification, section "Speed grades"). The sign-off
+       holds ``scan_en`` and reads none of these lines; a first version that declared the two
+       false paths at sign-off too failed the sign-off's ``exceptions`` check, since they
+       matched no path there. At sign-off the shift mode times scan at 10 ns on both clocks.
+     - the placed and routed timing reports at 900 MHz, read as the table of setup endpoints
+       by unit (``make endpoint-table``), whose worst group must be a real path
+   * - S3
+     - A cap on hold buffers cannot hold once launching flops go SLVT. 53 of the 93 post-route
+       hold endpoints of release 1.2 lie in the units to be swapped to SLVT, with slacks
+       within 2.56 ps of each other, and they are scan hops, where one flop's QN drives the
+       next flop's SI. For example ``u_lane_ff[0].error_q_s1[10]`` drives the SI pin of
+       ``error_q_update_i_s2[11]`` with +12.1 ps at FF. An SLVT ``SDFHx1`` launches about
+       4.9 ps sooner, so that hop falls to about +7.2 ps, and roughly 100 more endpoints would
+       need buffers.
+     - medium
+     - No cap on hold buffers. Their area counts in the utilization (100 ``BUFx2`` take about
+       7 um², 0.015 points).
+     - hold at FF of at least +10 ps at the sign-off of both grades, and the routed
+       utilization check (``make check-floorplan-routed``)
+   * - S4
+     - Found by the 800 MHz sign-off of the first layout built at 900 MHz, not by the reading
+       above. The hop from the ``pclk`` lockup latch ``scan_lockup_4_1`` into the SI pin of
+       ``u_echo.g_mac[0].bank_q[528]`` was timed in the functional mode as a plain path
+       between the clocks. At 1.25 ns the latch's launching ``pclk`` fall at 5 ns meets a
+       ``clk`` rise, and hold missed by 133 ps at SS. The layout built at 1.111 ns saw no
+       edge within 556 ps and added no delay, where release 1.2's layout, built at 1.25 ns,
+       had padded the hop.
+     - medium
+     - In the functional mode the hops out of the lockup latches get the crossings' bound of
+       one ``clk`` period and no hold check, because SE is low and the clocks are
+       asynchronous there. The shift mode, with both clocks in phase at 10 ns, times them in
+       full (specification, section "Speed grades").
+     - the sign-off's ``slack`` check of both grades (the 800 MHz one failed on the hop
+       before the fix) and its shift mode; ``make seam-timing-800``
    * - O1
      - Four identical instances need different antenna numbers, and the plan gave no place to
        set one.

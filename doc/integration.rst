@@ -16,8 +16,8 @@ inserted further west. Each instance inserts its results only into invalid words
 at most one result per 16 cycles on average, so the eastern end of the result bus carries at
 most one result per 4 cycles on average.
 
-The build figures in these notes are those of the release build of release 1.2 (run record
-"Release 1.2", built from commit e444cdb).
+The build figures in these notes are those of the release build of release 1.3 (run record
+"Release 1.3", built from commit ef795d1), which serves both speed grades.
 
 Abutment
 ========
@@ -161,13 +161,13 @@ between the straps.
 Clock
 =====
 
-``clk`` (800 MHz) enters at the middle of the north edge and drives the block's own tree on
-M5 to M7. Its insertion delay must be at most 350 ps and its skew over the flops at most
-80 ps. The port budgets count from the mean arrival of ``clk`` at the block's flops, and the
-port registers (W, E and the reset registers) have their clock within 20 ps of that mean.
-``pclk`` (100 MHz) is asynchronous to ``clk`` and clocks only the APB slave, whose budgets count
-in the same way from the mean arrival of ``pclk``. Neither clock is divided or generated inside
-the block.
+``clk`` (800 or 900 MHz, section "Speed grades") enters at the middle of the north edge and
+drives the block's own tree on M5 to M7. Its insertion delay must be at most 350 ps and its
+skew over the flops at most 80 ps. The port budgets count from the mean arrival of ``clk`` at
+the block's flops, and the port registers (W, E and the reset registers) have their clock
+within 20 ps of that mean. ``pclk`` (100 MHz) is asynchronous to ``clk`` and clocks only the
+APB slave, whose budgets count in the same way from the mean arrival of ``pclk``. Neither clock
+is divided or generated inside the block.
 
 The chip's clock tree balances the array by driving each instance's ``clk`` pin earlier by the
 block's mean insertion delay, so that the port registers of all four instances and the chip's
@@ -197,24 +197,60 @@ chip.
      - FF
    * - ``clk`` insertion delay over the flops, lowest to highest, and mean
      - 350 ps
-     - 221.6 to 252.7 ps, mean 236.3 ps
-     - 140.9 to 160.9 ps, mean 151.3 ps
+     - 223.2 to 239.6 ps, mean 231.0 ps
+     - 141.1 to 154.3 ps, mean 147.8 ps
    * - ``clk`` skew over the flops
      - 80 ps
-     - 31.1 ps
-     - 20.0 ps
+     - 16.4 ps
+     - 13.2 ps
    * - port registers, worst offset from the mean
      - 20 ps
-     - 15.3 ps
-     - 8.3 ps
+     - 7.8 ps
+     - 6.1 ps
    * - SRAM clock pins ahead of the flops' mean
      - aim 50 ps
-     - 41.4 to 55.4 ps
-     - 22.3 to 35.0 ps
+     - 37.1 to 58.8 ps
+     - 18.8 to 40.5 ps
    * - ``pclk`` mean insertion delay
      -
-     - 77.7 ps
-     - 46.4 ps
+     - 72.4 ps
+     - 43.8 ps
+
+Speed grades
+============
+
+The block comes in two speed grades, ``clk`` at 800 MHz and at 900 MHz, which share one
+layout. The same GDS, LEF, netlist and Liberty views serve both. The Liberty views hold the
+block's arcs and no clock period, so the period is the one that the top's constraints give.
+``pclk`` runs at 100 MHz at both grades, and so do both clocks in the shift mode.
+
+The block's SDC takes the grade from the variable ``CLK_PERIOD``, the ``clk`` period in ps,
+as a Tcl variable or, failing that, from the environment. It must be set to 1250 or 1111. The
+SDC has no default and stops with an error when the variable is not set. The hand-off holds
+the SDC of both modes resolved at both grades.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 16 16 18 50
+
+   * - Grade
+     - ``clk`` period
+     - ``CLK_PERIOD``
+     - Power on the sign-off workload at TT, with 3 mW for each SRAM
+   * - 800 MHz
+     - 1.25 ns
+     - 1250
+     - at most 32.0 mW
+   * - 900 MHz
+     - 1.111 ns
+     - 1111
+     - at most 33.6 mW
+
+The port budgets outside the block are the same at both grades (section "Port budgets"), so at
+900 MHz the block keeps less of the cycle for its cascade paths: the release build holds them
+with +48.6 ps at SS, its smallest setup slack at that grade. Section "Power and IR drop" gives
+each grade's power and static IR drop. The Vechta-EQ specification,
+section "Speed grades", derives the budgets and the power limit of the 900 MHz grade.
 
 Port budgets
 ============
@@ -238,7 +274,7 @@ uncertainty apply.
      - ``clk``
      - 810 ps input
      - The channelizer's clock-to-output and the route to the pins take at most 810 ps of
-       the 1.25 ns cycle.
+       the cycle, at either grade.
    * - ``east_smp``, ``east_res`` of the easternmost instance
      - ``clk``
      - 810 ps output
@@ -270,8 +306,9 @@ it (4 ns) outside the block, on the clock of its functional budget.
 At a seam, instance A's E register drives instance B's W register without logic. The block's
 own hold check at its west pins, with a minimum input delay of zero from the mean arrival,
 covers the seam as long as both instances see the same edge at their port registers. Two
-abutted copies timed flat give a seam hold slack of +63.6 ps at FF and a seam setup
-slack of +871.6 ps at SS (``make seam-timing``). Any skew that the chip's tree leaves
+abutted copies timed flat give a seam hold slack of +57.5 ps at FF and a seam setup
+slack of +758.3 ps at SS at 900 MHz (``make seam-timing``; +897.3 ps at 800 MHz,
+``make seam-timing-800``). Any skew that the chip's tree leaves
 between the ``clk`` pins of neighbouring instances, after balancing, comes off these slacks.
 
 Resets
@@ -453,37 +490,37 @@ that list (printed by ``scripts/spare_table.py``):
 .. csv-table::
    :header: "Group", "x (um)", "y (um)", "Cells"
 
-   "g00", "43.632", "47.250", "17"
-   "g01", "34.776", "90.720", "17"
-   "g02", "49.734", "84.240", "17"
-   "g03", "81.000", "60.750", "17"
-   "g04", "76.842", "79.110", "17"
-   "g05", "63.396", "97.470", "17"
-   "g06", "85.050", "96.660", "17"
-   "g07", "51.570", "116.100", "17"
-   "g08", "50.436", "132.030", "17"
-   "g09", "79.272", "116.910", "17"
-   "g10", "78.138", "132.570", "17"
-   "g11", "51.138", "148.230", "17"
-   "g12", "53.784", "163.620", "17"
-   "g13", "80.676", "146.610", "17"
-   "g14", "78.894", "163.620", "17"
-   "g15", "104.004", "47.790", "17"
-   "g16", "118.908", "43.470", "17"
-   "g17", "103.302", "78.030", "17"
-   "g18", "122.634", "84.510", "17"
-   "g19", "185.058", "27.270", "17"
-   "g20", "186.300", "40.500", "17"
-   "g21", "188.622", "54.000", "17"
-   "g22", "190.566", "76.680", "17"
-   "g23", "105.138", "102.870", "17"
-   "g24", "133.758", "98.280", "17"
-   "g25", "108.432", "123.660", "17"
-   "g26", "112.320", "147.420", "17"
-   "g27", "165.510", "94.770", "17"
-   "g28", "195.696", "94.230", "17"
-   "g29", "173.340", "114.750", "17"
-   "g30", "198.126", "111.780", "17"
+   "g00", "45.468", "40.500", "17"
+   "g01", "40.284", "77.490", "17"
+   "g02", "51.948", "76.950", "17"
+   "g03", "64.746", "53.730", "17"
+   "g04", "83.214", "53.730", "17"
+   "g05", "67.014", "79.380", "17"
+   "g06", "86.184", "78.840", "17"
+   "g07", "37.962", "107.460", "17"
+   "g08", "57.240", "108.540", "17"
+   "g09", "80.028", "100.710", "17"
+   "g10", "77.490", "116.910", "17"
+   "g11", "51.732", "132.300", "17"
+   "g12", "78.894", "132.570", "17"
+   "g13", "50.814", "150.120", "17"
+   "g14", "73.818", "151.200", "17"
+   "g15", "105.786", "54.000", "17"
+   "g16", "104.598", "77.760", "17"
+   "g17", "167.724", "42.390", "17"
+   "g18", "140.238", "86.670", "17"
+   "g19", "187.542", "29.160", "17"
+   "g20", "185.652", "43.740", "17"
+   "g21", "186.516", "58.860", "17"
+   "g22", "185.274", "78.030", "17"
+   "g23", "103.572", "103.410", "17"
+   "g24", "127.386", "100.710", "17"
+   "g25", "108.324", "124.200", "17"
+   "g26", "112.482", "143.100", "17"
+   "g27", "165.780", "96.660", "17"
+   "g28", "171.666", "109.890", "17"
+   "g29", "189.756", "106.380", "17"
+   "g30", "201.366", "112.320", "17"
 
 In all: 93 ``INVx2``, 62 ``NAND2x1``, 62 ``NOR2x1``, and 31 each of ``BUFx2``, ``BUFx4``,
 ``AND2x2``, ``OR2x2``, ``AO22x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``SDFHx1`` and
@@ -498,27 +535,33 @@ it and is the SoC's budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Limit
-     - Release build
+     - 800 MHz
+     - 900 MHz
    * - static IR drop within the block, VDD and VSS
      - 2%
-     - 0.38% (2.66 mV) on VDD, 0.33% (2.32 mV) on VSS
+     - 0.36% (2.53 mV) on VDD, 0.29% (2.01 mV) on VSS
+     - 0.40% (2.83 mV) on VDD, 0.32% (2.26 mV) on VSS
    * - power on the sign-off workload at TT, with 3 mW for each SRAM
-     - 32.0 mW
-     - 29.89 mW
+     - 32.0 mW at 800 MHz, 33.6 mW at 900 MHz
+     - 29.82 mW
+     - 31.11 mW
    * - of it the SRAMs: the fixed 18 mW and their own Liberty power
-     - 22.2 mW
+     - 22.2 mW at 800 MHz
      - 21.82 mW (3.82 mW of their own)
+     - 22.18 mW (4.18 mW of their own)
 
-The workload keeps the datapath busy, so the figure is close to the block's power in full
-traffic. The SRAMs' own power follows their accesses, since each SRAM is clocked only in the
-cycles of an access: about 0.61 mW an SRAM at the four accesses per frame of the coefficient,
-history and second phase SRAMs, and 0.77 mW for phase SRAM 0 with five, leakage included. An idle block, with
-the datapath gate shut, draws mainly the free-running clock tree and leakage. The release
-1.2 run record "Power recovery" splits the figure by group, unit and kind of gate.
+Each grade's figures come from its own sign-off of the release build, the power workload
+running ``clk`` at the grade's period. The workload keeps the datapath busy, so the figure
+is close to the block's power in full traffic. The SRAMs' own power follows their accesses,
+since each SRAM is clocked only in the cycles of an access: about 0.61 mW an SRAM at the four
+accesses per frame of the coefficient, history and second phase SRAMs, and 0.77 mW for phase
+SRAM 0 with five, leakage included. An idle block, with the datapath gate shut, draws mainly
+the free-running clock tree and leakage. The release 1.2 run record "Power recovery" splits the
+figure by group, unit and kind of gate.
 
 Timing views and derates
 ========================
@@ -534,7 +577,7 @@ The block is timed in two modes.
      - ``pclk``
      - ``scan_en``
    * - ``func``
-     - 1.25 ns
+     - 1.25 or 1.111 ns
      - 10 ns
      - held low
    * - ``shift``
@@ -615,15 +658,15 @@ check their part alone, and only ``make handoff`` keeps the two check reports.
      - ``make finish``
      - parasitics of the routed macro, one file for every corner, because the kit has one set
        of extraction rules
-   * - SDC, functional mode
-     - ``vechta_eq_func.sdc``
-     - ``make finish``
-     - constraints as the routed block was timed, with the port budgets resolved against its
-       clock tree
-   * - SDC, shift mode
-     - ``vechta_eq_shift.sdc``
+   * - SDC, 800 MHz
+     - ``vechta_eq_func.sdc``, ``vechta_eq_shift.sdc``
      - ``make views``
-     - the same for the shift mode
+     - constraints of each mode at ``CLK_PERIOD`` 1250, with the port budgets resolved
+       against the routed clock tree
+   * - SDC, 900 MHz
+     - ``vechta_eq_900_func.sdc``, ``vechta_eq_900_shift.sdc``
+     - ``make views``
+     - the same at ``CLK_PERIOD`` 1111
    * - Liberty, functional mode
      - ``vechta_eq_func_SS.lib``, ``vechta_eq_func_TT.lib``, ``vechta_eq_func_FF.lib``
      - ``make views``

@@ -44,8 +44,8 @@ registers and the memory map are given in the Vechta-EQ interface specification.
    * - SRAM macros (``fakeram7_256x256``)
      - 6 as built (8 or 10 at FF_LANES = 2 or 3)
    * - Placed cells
-     - 52,562 placed and routed, 527 spare cells and 93 ECO buffers among them (run record
-       "Release 1.2")
+     - 53,133 placed and routed, 527 spare cells and 137 ECO buffers among them (run record
+       "Release 1.3")
    * - Technology corners
      - SS 0.63 V 100 C (setup and hold), TT 0.7 V 25 C, FF 0.77 V 0 C (hold)
 
@@ -585,8 +585,8 @@ bound, and it is 1,026 um² over the die area. With the same insets, the die of 
 um is 1.2 points over the utilization, and the next die at 1.3 is 2.3 points under it and
 3,708 um² over the die area. Taking the insets from what each edge needs brings the outline of
 248.4 by 192.24 um to 52.9%. The routed layout read 53.1% in release 1.0, 53.3% with the
-spare cells and the ECO's cells in release 1.1, and reads 53.31% with the clock gates of
-release 1.2 (run records "Release 1.0", "Release 1.1" and "Release 1.2").
+spare cells and the ECO's cells in release 1.1, 53.31% with the clock gates of release 1.2,
+and 53.38% in release 1.3, built at 900 MHz (run records "Release 1.0" to "Release 1.3").
 A layout without the north and south insets was also built. It read 53.3%, but the rails,
 implants and metal of its outer rows reached 23 nm past the die (run record "Outline at
 248.4 by 192.24 um").
@@ -794,8 +794,9 @@ with the clock. ``rst_n`` keeps 600 ps and the APB ports 4.5 ns.
 
 The paths inside the block lose 139 ps, the difference of the two periods. The SRAM paths
 have room for it. Release 1.2 had +394.2 ps of input setup slack and +809.1 ps of read setup
-slack at SS at 800 MHz (section "Clock tree"), which become about +255 ps and +670 ps at
-900 MHz. Both rest on the SRAM's typical-only view. The SRAM clock offset is set by the input
+slack at SS at 800 MHz, which would become about +255 ps and +670 ps at 900 MHz. The release
+1.3 build, repaired at 900 MHz, has +206.1 ps and +715.9 ps there (section "Clock tree"). Both
+rest on the SRAM's typical-only view. The SRAM clock offset is set by the input
 hold at FF and does not change with the grade.
 
 The crossings between ``clk`` and ``pclk`` are each bounded by one ``clk`` period of the grade,
@@ -927,7 +928,8 @@ that chain only), because the gate's own 45 ps is far less than the tree and the
 flops sit behind; the taps leave one to three buffers to go. The hold repair buffers whatever
 input the offset leaves short. An earlier macro clock helps the input hold at FF and costs the
 setup into the macro at SS, so these two paths set the offset. The table gives the figures of
-release 1.2 on the routed layout.
+release 1.3 on the routed layout, timed at 900 MHz; the hold figures do not depend on the
+grade, and the setup figures are 139 ps larger at 800 MHz.
 
 .. list-table:: SRAM clock offset and the paths that bind it
    :header-rows: 1
@@ -937,26 +939,25 @@ release 1.2 on the routed layout.
      - SS
      - FF
    * - macro clock pins ahead of the flops' mean
-     - 41.4 to 55.4 ps
-     - 22.3 to 35.0 ps
+     - 37.1 to 58.8 ps
+     - 18.8 to 40.5 ps
    * - worst input hold slack (register to SRAM input)
-     - +107.7 ps
-     - +26.8 ps
+     - +116.8 ps
+     - +24.4 ps
    * - worst input setup slack (register to SRAM input)
-     - +394.2 ps
-     - +737.7 ps
+     - +206.1 ps
+     - +602.1 ps
    * - worst read setup slack (SRAM output to word register)
-     - +809.1 ps
-     - +897.5 ps
+     - +715.9 ps
+     - +769.2 ps
 
 Release 1.1 hung the pins behind the datapath gate, where C0 and C2 arrived only 25 to 29 ps
-ahead at SS; the taps of the free-running tree now bring every pin within 9 ps of the aim at
+ahead at SS; the taps of the free-running tree now bring every pin within 13 ps of the aim at
 SS. The lead is smaller at FF, where the gate and the buffers are faster against the tree.
-The input hold at FF is the binding figure and is met with 27 ps to spare, and the setup into
-the macros at SS would allow an offset about 390 ps larger, so the plan of 50 ps is kept as
-the tree's aim and not as a bound. One input (``wd_in[59]`` of C1) has a hold buffer from the
-tree stage's repair, which ran on placement parasitics with its 10 ps margin; on the routed
-layout it holds with about +21 ps without the buffer's 18.7 ps.
+The input hold at FF is the binding figure and is met with 24 ps to spare, and the setup into
+the macros at SS would allow an offset about 200 ps larger at 900 MHz, so the plan of 50 ps is
+kept as the tree's aim and not as a bound. No SRAM input has a hold buffer in release 1.3
+(release 1.2 had one, on ``wd_in[59]`` of C1).
 
 Seam hold
 ---------
@@ -978,9 +979,117 @@ clock buffers start in LVT, the first threshold that synthesis reads, and the la
 tree is built as section "Clock tree" describes. The logic is mapped across LVT, RVT and SLVT.
 SLVT goes where the paths need it, in the lanes' update and filter products, the restorer's
 CORDIC stages, the phasor generators' angle paths and the echo search's products. The other
-logic is LVT, or RVT where slack allows. SLVT is held to at most 25% of
-cells, with an aim of 20%. The measured share by unit is given by the block report (``make
-block-report``) and by ``make endpoint-table``.
+logic is LVT, or RVT where slack allows. SLVT is held to at most 25% of cells, with an aim
+of 20%. The block report (``make block-report``) and ``make endpoint-table`` give the share by
+unit. Synthesis keeps unit names only on registers and on the lanes' cells, so the tables count
+every other cell in the unit of the first named cells that its output reaches. On the release
+1.3 build 7.5% of the cells are SLVT, well under the aim, with the highest shares in the lanes
+(17 to 18%) and the restorer (12.9%):
+
+.. list-table:: Threshold voltages by unit, release 1.3 build (commit ef795d1)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells
+     - SLVT
+     - LVT
+     - RVT
+   * - top level (clock and port buffers, spares, tie cells)
+     - 2,531
+     - 24 (0.9%)
+     - 635
+     - 1,872
+   * - ``u_apb``
+     - 246
+     - 9 (3.7%)
+     - 0
+     - 237
+   * - ``u_cascade``
+     - 763
+     - 32 (4.2%)
+     - 68
+     - 663
+   * - ``u_cg_datapath``
+     - 14
+     - 8 (57.1%)
+     - 1
+     - 5
+   * - ``u_cg_echo``
+     - 4
+     - 2 (50.0%)
+     - 0
+     - 2
+   * - ``u_cg_regs``
+     - 4
+     - 0 (0.0%)
+     - 2
+     - 2
+   * - ``u_coef_store``
+     - 6,945
+     - 124 (1.8%)
+     - 88
+     - 6,733
+   * - ``u_combine``
+     - 387
+     - 28 (7.2%)
+     - 55
+     - 304
+   * - ``u_echo``
+     - 13,943
+     - 574 (4.1%)
+     - 953
+     - 12,416
+   * - ``u_frame_ctrl``
+     - 757
+     - 30 (4.0%)
+     - 27
+     - 700
+   * - ``u_hist_store``
+     - 1,885
+     - 43 (2.3%)
+     - 83
+     - 1,759
+   * - ``u_in_fifo``
+     - 435
+     - 12 (2.8%)
+     - 9
+     - 414
+   * - ``u_lane_fb``
+     - 4,994
+     - 897 (18.0%)
+     - 1,516
+     - 2,581
+   * - ``u_lane_ff[0]``
+     - 5,047
+     - 863 (17.1%)
+     - 1,426
+     - 2,758
+   * - ``u_phase_store``
+     - 8,489
+     - 604 (7.1%)
+     - 866
+     - 7,019
+   * - ``u_regs``
+     - 940
+     - 26 (2.8%)
+     - 30
+     - 884
+   * - ``u_res_fifo``
+     - 487
+     - 15 (3.1%)
+     - 2
+     - 470
+   * - ``u_restorer``
+     - 5,262
+     - 677 (12.9%)
+     - 1,208
+     - 3,377
+   * - all
+     - 53,133
+     - 3,968 (7.5%)
+     - 6,969
+     - 42,196
 
 A threshold swap keeps a cell's area, while upsizing and buffering add to it. The routed
 utilization must stay within 52.5% to 53.5%, and release 1.2 routed at 53.31%, which leaves
@@ -1012,8 +1121,8 @@ timed mode.
 * ``scan_en`` reaches the scan flops and the 29 clock gates through a buffer tree that
   meets the slew, capacitance and fanout limits.
 
-As built in release 1.2, 10,974 flops (3,928 of them in the echo search) form 16 chains of 685
-to 686 flops, so a shift takes about 6.9 us at 100 MHz (run record "Release 1.2").
+As built in release 1.3, 10,974 flops (3,928 of them in the echo search) form 16 chains of 685
+to 686 flops, so a shift takes about 6.9 us at 100 MHz (run record "Release 1.3").
 
 Spare cells
 ===========
