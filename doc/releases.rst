@@ -2,8 +2,9 @@ Releases
 ========
 
 Each release is one build of a fresh clone with an empty build folder, signed off by two whole
-sign-off runs (one that renews ``runs/signoff.csv``, one with the release bars) and followed by
-``make handoff``. The build commit is the commit that build was made from; the record commit
+sign-off runs of each configuration (one that renews ``runs/signoff.csv``, one with the release
+bars) and followed by ``make handoff``. Since release 1.3 there are two configurations, one for
+each speed grade. The build commit is the commit that build was made from; the record commit
 adds the release's run record and figures to the documents. This table names the releases: a
 clone of the repository carries no tags, so none is relied on.
 
@@ -46,3 +47,15 @@ clone of the repository carries no tags, so none is relied on.
        "Release 1.2" and "Power recovery"). Function, ports, outline, pins, macro places,
        the locked testbench and the model unchanged; the clock-gate checks are a new bench
        file.
+   * - 1.3
+     - ef795d1
+     - the commit that adds this row
+     - 2026-12-20
+     - A 900 MHz speed grade on the same layout: the layout is built and repaired with
+       ``clk`` at 1.111 ns, and ``signoff/vechta_eq.toml`` (800 MHz) and
+       ``signoff/vechta_eq_900.toml`` (900 MHz) both sign it off. One SDC serves both grades
+       through ``CLK_PERIOD``. Closed by threshold voltage, sizing and placement with the RTL
+       unchanged: setup +48.6 ps at SS at 900 MHz and +187.6 ps at 800 MHz, hold +10.8 ps at
+       FF; 31.11 mW at 900 MHz and 29.82 mW at 800 MHz on the sign-off workload; SLVT 7.5%
+       (run records "Release 1.3" and "900 MHz closure"). Function, ports, outline, pins,
+       macro places, clock gates, the locked testbench and the model unchanged.

@@ -275,3 +275,46 @@ detailed routing cleared in every routed run. Area is the core area and its util
      - 2
      - 0 judged
      - 47,411 um², 53.31%
+   * - 900 MHz trial A, mapped with 100 ps of margin at 1.111 ns (`900 MHz closure`)
+     - ead6841
+     - 1
+     - clock tree; dropped at 53.60% of the core, over the band (layout's timer, 1.111 ns)
+     - +36.4
+     - 0
+     - +10.0 (FF)
+     - not routed
+     - not checked
+     - 47,411 um², 53.60%
+   * - 900 MHz trial B, mapped at 1,115 ps (`900 MHz closure`)
+     - 422edb8 on ead6841's constraints
+     - 1
+     - routed; 900 MHz sign-off slack and electrical passed, 800 MHz hold missed on a lockup
+       hop (design review S4); sign-off slack at 1.111 ns
+     - +54.5
+     - 0
+     - +11.0 (FF)
+     - not recorded
+     - not checked
+     - 47,411 um², 53.43%
+   * - First release 1.3 build (`Release 1.3`)
+     - f875d40
+     - 1
+     - stopped in the post-route ECO: the route comparison failed (design review and run
+       record "900 MHz closure")
+     - +38.5 before the ECO
+     - 0
+     - +8.9 (FF) before the ECO
+     - 1
+     - not checked
+     - 47,411 um²
+   * - Release build (`Release 1.3`)
+     - ef795d1
+     - 1
+     - SIGNOFF PASS for both grades with --record and with --release, every power goal met,
+       own checks passed, hand-off built; slack at 1.111 ns, +187.6 ps at 1.25 ns
+     - +48.6
+     - 0
+     - +10.8 (FF)
+     - 1
+     - 0 judged
+     - 47,411 um², 53.38%
