@@ -49,7 +49,7 @@ clone of the repository carries no tags, so none is relied on.
        file.
    * - 1.3
      - ef795d1
-     - the commit that adds this row
+     - 8e40bf3
      - 2026-12-20
      - A 900 MHz speed grade on the same layout: the layout is built and repaired with
        ``clk`` at 1.111 ns, and ``signoff/vechta_eq.toml`` (800 MHz) and
