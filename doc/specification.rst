@@ -1232,8 +1232,9 @@ extracted tree, ``scan_en`` free so that shift and capture are both timed.
   in the abutted pair reads up to 0.8 ps below the block alone, so the guard keeps the margin
   as sign-off and the pair see it.
 * Only endpoints under a margin are repaired. Setup repair swaps cells on the failing paths to
-  another threshold voltage and does nothing else, so every cell keeps its outline and its
-  wires. With sizing as well, the repair command took back some of its trials and left their
+  another threshold voltage, so every cell keeps its outline and its wires; the repair
+  command still puts in a hold buffer where a swap would break hold (2 in release 1.3), and
+  these are logged as every other change. With sizing as well, the repair command took back some of its trials and left their
   nets unwired, and on the first release 1.3 build 340 nets that no change names were routed
   again. Hold repair puts one buffer (``BUFx2``, RVT) right
   before the failing pin, next to its flop, if the endpoint's setup slack at SS stays above

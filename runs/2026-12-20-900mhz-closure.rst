@@ -235,13 +235,14 @@ table by unit). The repair closed 900 MHz with fewer SLVT cells than release 1.2
      - 497
    * - post-route ECO
      - 93
-     - 135
+     - 137
    * - hold at FF, sign-off
      - +11.4 ps
      - +10.8 ps
 
-The ECO mended 5 endpoints under 10 ps and 129 more under its aim of 12 ps, most of them scan
-hops from SLVT or LVT launching flops (design review S3). The cells, taps and macros take
+The ECO mended 5 endpoints under 10 ps and 129 more under its aim of 12 ps with 135 buffers,
+most of them on scan hops from SLVT or LVT launching flops (design review S3); the setup
+repair's own hold step added 2 more. The cells, taps and macros take
 53.38% of the core (53.31% in release 1.2), inside the band.
 
 .. list-table:: Power on the sign-off workload at TT

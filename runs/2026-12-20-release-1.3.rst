@@ -210,7 +210,7 @@ Figures
      - the views serve both grades
    * - spare cells; ECO hold buffers
      - 527; 93
-     - 527; 135 and 122 threshold swaps
+     - 527; 137 and 122 threshold swaps
      - the same layout
    * - cycles per result, pass-through
      - 15.97, 3
