@@ -1124,6 +1124,28 @@ answer with it. This limits the ``pclk`` period to between about 3 and 30 ``clk`
 after the reset ends is answered with PSLVERR, and so is any access that the core performs
 before it is ready.
 
+When an access is taken follows from the ports, in these steps:
+
+* ``eq_apb`` raises its request at the first rising ``pclk`` edge of the access phase (``psel``
+  and ``penable`` high) at which the acknowledge of the previous transfer has fallen on the
+  ``pclk`` side. At clock ratios of 4:1 and more that acknowledge has fallen by the third rising
+  ``pclk`` edge after the one at which the previous transfer completed (``pready`` high), so an
+  access phase that starts at or after that edge raises the request at its first edge.
+* Let c be the first rising ``clk`` edge after the request rises. The request passes the
+  core's two-flop synchronizer, and the register file takes it one cycle later: at edge c + 2,
+  or at c + 3 where the first stage's sample at c is undecided. It takes no request before edge
+  b + 66, the first edge after the 64-cycle settling time.
+* The core performs the access in the cycle after the edge that takes it, with the ready state
+  of that edge. An access taken at an edge before b + 257 is refused with PSLVERR and has no
+  effect; one taken at b + 257 or later is performed as the tables say.
+
+So an access whose latest edge, the later of c + 3 and b + 66, comes before b + 257 is refused;
+one whose earliest edge, the later of c + 2 and b + 66, is at or after b + 257 is performed
+normally; and one with c = b + 254 may go either way, with an effect that matches its answer.
+``pready`` rises one to four ``pclk`` cycles after the core performed the access, behind the
+acknowledge's ``pclk`` synchronizer, and does not tell which side of the ready edge the access
+was taken.
+
 An APB access in progress when the core enters reset ends exactly once. If the core had
 answered it and ``eq_apb`` sees that answer, it completes with it. Otherwise the core answers
 again after the reset, with PSLVERR. In both cases the reset and the sweep undo any effect
@@ -1142,8 +1164,12 @@ response either way. If the request falls before the core has answered it, the c
 the access but raises no acknowledge for it (the access is abandoned), so that its answer
 cannot be taken for that of the next transfer. After ``presetn`` rises, ``irq`` follows the
 core's interrupt level again within three ``pclk`` cycles. A transfer in the first ``pclk``
-cycle after the reset ends is accepted and completes normally. It may see extra wait states,
-because a new request waits until the acknowledge of a cut transfer has fallen.
+cycle after the reset ends is accepted and completes normally. The reset clears ``eq_apb``'s
+acknowledge synchronizer, so a new request does not wait for the acknowledge of a cut
+transfer: the core drops that acknowledge within about three ``clk`` cycles of seeing the
+request fall, long before the next request can reach it. The new transfer may still see extra
+wait states where the core is finishing a cut SLOT_CFG access, which waits for its slot's
+cycles of the frame schedule (see Access schedule) before the core takes the next request.
 
 Power-up
 --------

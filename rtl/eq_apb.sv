@@ -39,7 +39,10 @@ module eq_apb (
     .q     (irq)
   );
 
-  // a new request waits until the previous acknowledge has fallen, also after presetn
+  // a new request waits until the synchronized acknowledge of the previous one has fallen.
+  // presetn clears that synchronizer, so after an apb reset a request starts at once: the core
+  // drops an acknowledge that the reset cut within about three clk cycles of seeing the request
+  // fall, long before the next request can reach it
   assign start = psel && penable && !pready && !apb_req && !ack_sync;
   assign finish = apb_req && ack_sync;
 
