@@ -69,8 +69,11 @@ all: place
 rtl-lint:
 	$(LINT) $(RTL)
 
+# clk periods of the two speed grades, in ns (specification, section "Speed grades")
+BENCH_PERIODS := 1.25 1.111
+
 sim:
-	tests/run_bench.sh
+	tests/run_bench.sh $(BENCH_PERIODS)
 
 # The bench fails a run in which pclk never moves against clk. The case runs the workload with
 # pclk at its default period and at exactly eight clk periods, and passes only when the first
@@ -141,9 +144,9 @@ gate-duty:
 	[ $$(wc -l < $$dir/duty.txt) -eq 29 ] || { echo "FAIL gate-duty: $$(wc -l < $$dir/duty.txt) gates counted, 29 expected"; exit 1; }; \
 	cat $$dir/duty.txt
 
-# The clock-gate checks (tb/vechta_eq_gates.sv) against gates held open. The workload runs on
-# a copy of the RTL as it stands, which must pass, and on a copy for each case in
-# tests/cases/*_gate_open.patch, which must fail on a clock-gate check.
+# The clock-gate checks (tb/vechta_eq_gates.sv) against gates held open. The workload runs at
+# both grades' periods on a copy of the RTL as it stands, which must pass, and on a copy for
+# each case in tests/cases/*_gate_open.patch, which must fail on a clock-gate check.
 .PHONY: gate-open-case
 
 GATE_CASE_DIR ?= build/own_checks/gate_open_case
@@ -157,16 +160,81 @@ gate-open-case:
 	    echo "FAIL gate-open-case: tests/cases/$$case.patch does not apply"; failed=1; continue; \
 	  fi; \
 	  { sed "s|^rtl/|$$dir/$$case/rtl/|" tb/bench.f; echo tb/vechta_eq_gates.sv; } > $$dir/$$case/files.f; \
-	  $(call SIM_RUN,$$dir/$$case/files.f,vechta_eq_tb,+test=workload +period_ns=1.25) > $$dir/$$case/run.log 2>&1; code=$$?; \
-	  gate=$$(grep -c 'clock gate .* pulses in a cycle that does not load' $$dir/$$case/run.log); \
-	  if [ $$case = clean ]; then \
-	    if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$dir/$$case/run.log)" = "BENCH PASS" ] && [ $$gate -eq 0 ]; then \
-	      echo "clean copy: workload passes"; else echo "FAIL gate-open-case: the clean copy fails, see $$dir/$$case/run.log"; failed=1; fi; \
-	  elif [ $$code -ne 0 ] && [ $$gate -gt 0 ]; then \
-	    echo "$$case: fails, $$(grep -m 1 -o 'clock gate [^(]*' $$dir/$$case/run.log)held open"; \
-	  else echo "FAIL gate-open-case: $$case passes the gate checks, see $$dir/$$case/run.log"; failed=1; fi; \
+	  for period in $(BENCH_PERIODS); do \
+	    log=$$dir/$$case/run_$$period.log; \
+	    $(call SIM_RUN,$$dir/$$case/files.f,vechta_eq_tb,+test=workload +period_ns=$$period) > $$log 2>&1; code=$$?; \
+	    gate=$$(grep -c 'clock gate .* pulses in a cycle that does not load' $$log); \
+	    if [ $$case = clean ]; then \
+	      if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ $$gate -eq 0 ]; then \
+	        echo "clean copy at $$period ns: workload passes"; else echo "FAIL gate-open-case: the clean copy fails at $$period ns, see $$log"; failed=1; fi; \
+	    elif [ $$code -ne 0 ] && [ $$gate -gt 0 ]; then \
+	      echo "$$case at $$period ns: fails, $$(grep -m 1 -o 'clock gate [^(]*' $$log)held open"; \
+	    else echo "FAIL gate-open-case: $$case passes the gate checks at $$period ns, see $$log"; failed=1; fi; \
+	  done; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS gate-open-case: every gate held open fails the gate checks"; fi; \
+	if [ $$failed -eq 0 ]; then echo "PASS gate-open-case: every gate held open fails the gate checks at both periods"; fi; \
+	exit $$failed
+
+# Every bench run at six pclk periods and six seeds at one clk period (MATRIX_PERIOD, ns), to
+# find checks that hold at some pclk phases only.
+.PHONY: pclk-matrix
+
+MATRIX_PERIOD ?= 1.111
+
+pclk-matrix:
+	MATRIX_BUILD=build/pclk_matrix_$(MATRIX_PERIOD) tests/pclk_matrix/run_matrix.sh $(MATRIX_PERIOD) $(CHECK_THREADS)
+
+# Refusals during the initialization sweep (interface specification, section "Core reset").
+# apb_errors runs at both periods on a copy of the RTL for each case: a core that turns ready
+# 16 cycles early, and a register file that answers before the core is ready. Every run must
+# fail on an access answered OKAY where PSLVERR was due.
+.PHONY: apb-ready-case
+
+APB_READY_CASE_DIR ?= build/own_checks/apb_ready_case
+APB_READY_CASES := ready_16_early answer_before_ready
+
+apb-ready-case:
+	@dir=$(APB_READY_CASE_DIR); rm -rf $$dir; failed=0; \
+	for case in $(APB_READY_CASES); do \
+	  mkdir -p $$dir/$$case; cp -r rtl $$dir/$$case/rtl; \
+	  if ! patch -s -p1 -d $$dir/$$case < tests/cases/$$case.patch > $$dir/$$case/patch.log 2>&1; then \
+	    echo "FAIL apb-ready-case: tests/cases/$$case.patch does not apply"; failed=1; continue; \
+	  fi; \
+	  sed "s|^rtl/|$$dir/$$case/rtl/|" tb/bench.f > $$dir/$$case/files.f; \
+	  for period in $(BENCH_PERIODS); do \
+	    log=$$dir/$$case/run_$$period.log; \
+	    $(call SIM_RUN,$$dir/$$case/files.f,vechta_eq_tb,+test=apb_errors +period_ns=$$period) > $$log 2>&1; code=$$?; \
+	    reason=$$(grep -m 1 '^BENCH FAIL' $$log); \
+	    if [ $$code -ne 0 ] && echo "$$reason" | grep -q 'answered OKAY.*expected PSLVERR'; then \
+	      echo "$$case at $$period ns: $$reason"; \
+	    else echo "FAIL apb-ready-case: $$case does not fail on a refusal at $$period ns, see $$log"; failed=1; fi; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS apb-ready-case: both faults fail apb_errors at both periods"; fi; \
+	exit $$failed
+
+# The 900 MHz grade's design file (scripts/grade_design.py) must be design.json with only clk
+# changed. The case checks two copies that differ elsewhere, the 4:1 run's period and pclk's
+# period, and passes only when the check fails on both.
+.PHONY: grade-design grade-design-case
+
+grade-design:
+	@python3 scripts/grade_design.py --check
+
+grade-design-case:
+	@dir=$(CHECK_DIR)/grade_design_case; rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["plusargs"] = [a.replace("+period_ns=2.5", "+period_ns=1.111") for a in d["bench"]["plusargs"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' designs/$(DESIGN)_900.json $$dir/bench_run.json; \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  [c.update(period_ns=9.0, target_ns=9.0) for c in d["clocks"] if c["port"] == "pclk"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' designs/$(DESIGN)_900.json $$dir/pclk.json; \
+	for copy in bench_run pclk; do \
+	  if python3 scripts/grade_design.py --check --grade $$dir/$$copy.json > $$dir/$$copy.log 2>&1; then \
+	    echo "FAIL grade-design-case: the check passes on $$copy.json"; failed=1; \
+	  else echo "$$copy.json: $$(grep -m 1 '^FAIL' $$dir/$$copy.log)"; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS grade-design-case: the check fails on both copies"; fi; \
 	exit $$failed
 
 # Survivor 4 of the mutant check against the RTL, by the proof in tests/mutant_proof. The tasks
@@ -488,7 +556,7 @@ export STRIP_SCAN_OUT
 # unless SIGNOFF_SIDE_BY_SIDE=0. Each check runs whatever failed before it, and the target fails
 # if any of them failed.
 CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_900.toml
-OWN_CHECKS := check-floorplan check-floorplan-routed check-spares four-state scan-shift gatesim-900 seam-timing seam-timing-800 \
+OWN_CHECKS := check-floorplan check-floorplan-routed check-spares four-state scan-shift seam-timing seam-timing-800 \
 	block-report views-compare lef-check
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
@@ -533,12 +601,15 @@ ci:
 .PHONY: $(CI_STEPS)
 
 ci-function:
+	$(MAKE) --no-print-directory grade-design
+	$(MAKE) --no-print-directory grade-design-case
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
-	signoff run signoff/$(DESIGN)_900.toml --only lock,design --out build/signoff_function_900 -j $(THREADS)
+	signoff run signoff/$(DESIGN)_900.toml --only lock,design,bench,coverage,mutants --out build/signoff_function_900 -j $(THREADS)
 
 ci-gates:
 	$(MAKE) --no-print-directory sim
 	$(MAKE) --no-print-directory gate-open-case
+	$(MAKE) --no-print-directory apb-ready-case
 	$(MAKE) --no-print-directory restart-first-frame
 	$(MAKE) --no-print-directory restart-first-frame-case
 
@@ -655,49 +726,6 @@ scan-shift-case: $(SCAN_MODELS)/cells.v
 	  else echo "FAIL scan-shift-case $$fault: the check does not fail on the faulty netlist"; failed=1; fi; \
 	done; \
 	exit $$failed
-
-# gate-level bench at 900 MHz
-# the sign-off command runs the bench on the netlist at design.json's 1.25 ns only. the netlist
-# keeps the RTL's ports and the bench holds scan_en and scan_in at 0, so it takes the RTL's
-# place as it is. the bench's ICGx1 model stays out: the cell models already define it and
-# every clock gate that the netlist uses.
-
-.PHONY: gatesim-900 gatesim-900-case
-
-GATESIM_900_DIR := $(CHECK_DIR)/gatesim_900
-GATESIM_900_PERIOD := 1.111
-GATESIM_SECONDS ?= 300
-
-# listed miss
-GATESIM_900_MISS_RUN := +test=apb_errors
-GATESIM_900_MISS_MESSAGE := write of 0x00001130 to 0x414 answered OKAY at cycle 337, expected PSLVERR
-GATESIM_900_MISS_REASON := the bench expects its first four APB accesses after the core reset within the \
-	256-cycle initialization sweep, which lasts 284 ns at 1.111 ns against 320 ns at 1.25 ns
-
-# $(call gatesim_900,netlist,work folder,runs, each one word, or none for all of design.json's)
-define gatesim_900
-[ -f $(1) ] || { echo "FAIL gatesim-900: no netlist $(1)"; exit 1; }; \
-rm -rf $(2)/logs; mkdir -p $(2); \
-{ echo $(SCAN_MODELS)/cells.v; echo $(1); grep -v -e '^rtl/' -e '^tb/models/ICGx1_' tb/bench.f; } > $(2)/files.f; \
-GRADE_SIM="$(call SIM_RUN,$(2)/files.f,vechta_eq_tb,$(SIM_GATE_OPTIONS))" GRADE_SECONDS=$(GATESIM_SECONDS) \
-  GRADE_MISS_RUN='$(GATESIM_900_MISS_RUN)' GRADE_MISS_MESSAGE='$(GATESIM_900_MISS_MESSAGE)' \
-  GRADE_MISS_REASON='$(GATESIM_900_MISS_REASON)' \
-  tests/gatesim_grade/run_grade.sh gatesim-900 $(GATESIM_900_PERIOD) $(2) $(3)
-endef
-
-gatesim-900: $(SCAN_MODELS)/cells.v
-	@$(call gatesim_900,$(BUILD_DIR)/final.v,$(GATESIM_900_DIR),)
-
-# the inverter that drives east_res[3] made a buffer must fail single_slot
-gatesim-900-case: $(SCAN_MODELS)/cells.v
-	@dir=$(GATESIM_900_DIR)_case; rm -rf $$dir; mkdir -p $$dir; \
-	python3 tests/cases/invert_result_bit.py $(BUILD_DIR)/final.v 'east_res[3]' $$dir/netlist.v \
-	  || { echo "FAIL gatesim-900-case: no netlist with the fault"; exit 1; }; \
-	( $(call gatesim_900,$$dir/netlist.v,$$dir,+test=single_slot) ) > $$dir/check.log 2>&1; status=$$?; \
-	grep '^FAIL' $$dir/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL gatesim-900 test=single_slot: east_res ' $$dir/check.log; then \
-	  echo "PASS gatesim-900-case: the check fails on east_res[3] inverted"; \
-	else echo "FAIL gatesim-900-case: the check does not fail on east_res[3] inverted, see $$dir/check.log"; exit 1; fi
 
 # seam timing of two abutted copies, and the routed block's figures
 # Each reads BUILD_DIR's final views, prints PASS or FAIL lines and exits 1 on a failure. A

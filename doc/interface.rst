@@ -1120,9 +1120,9 @@ For 64 cycles after the reset ends the register file ignores requests, which wai
 keeps its last answer (read data and error flag) unchanged. An acknowledge that the reset cut
 off may still be passing the ``pclk`` synchronizer, and the APB side then reads a consistent
 answer with it. This limits the ``pclk`` period to between about 3 and 30 ``clk`` periods
-(the specified 100 MHz against 800 MHz gives 8). An APB access in the first ``pclk`` cycle
-after the reset ends is answered with PSLVERR, and so is any access that the core performs
-before it is ready.
+(the specified 100 MHz against 800 MHz gives 8). An APB access made in the first ``pclk``
+cycle after the reset ends waits for the settling time and is then answered with PSLVERR, as
+is any access that the core performs before it is ready.
 
 When an access is taken follows from the ports, in these steps:
 
@@ -1130,8 +1130,9 @@ When an access is taken follows from the ports, in these steps:
   and ``penable`` high) at which the acknowledge of the previous transfer has fallen on the
   ``pclk`` side. At clock ratios of 4:1 and more that acknowledge has fallen by the third rising
   ``pclk`` edge after the one at which the previous transfer completed (``pready`` high), so an
-  access phase that starts at or after that edge raises the request at its first edge.
-* Let c be the first rising ``clk`` edge after the request rises. The request passes the
+  access phase whose first rising edge is that edge or a later one raises the request there.
+* Let c be the first rising ``clk`` edge after the ``pclk`` edge that raises the request (a
+  ``clk`` edge at the same instant does not count). The request passes the
   core's two-flop synchronizer, and the register file takes it one cycle later: at edge c + 2,
   or at c + 3 where the first stage's sample at c is undecided. It takes no request before edge
   b + 66, the first edge after the 64-cycle settling time.

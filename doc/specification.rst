@@ -711,7 +711,13 @@ Speed grades
 
 The block has two speed grades, 800 MHz and 900 MHz, which share one layout. The layout is
 built and repaired at 900 MHz, and each grade is signed off on it by a sign-off configuration
-of its own, with a functional and a shift mode.
+of its own, with a functional and a shift mode. Each configuration names a design description
+with its own ``clk`` period: ``design.json`` at 1.25 ns for 800 MHz, and
+``designs/vechta_eq_900.json`` at 1.111 ns for 900 MHz. The second is generated from the first
+by ``scripts/grade_design.py`` and differs from it only in ``clk``, which ``make
+grade-design`` checks. Each grade's sign-off therefore runs the testbench on the RTL and on
+both netlists, the coverage and mutant runs and the power workload at its own period. The 4:1
+run of ``reset_apb`` keeps its own 2.5 ns at both grades.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -1314,9 +1320,11 @@ stays empty (``make bench-sweep-case`` shows the check failing with ``pclk`` at 
        slots that keep their state
 
 Each project check prints PASS or FAIL lines and fails on a missing input. The targets
-``make four-state-case``, ``make scan-shift-case``, ``make gate-open-case`` and ``make
-restart-first-frame-case`` run those checks on bad inputs from the test cases and pass only
-when the checks fail there.
+``make four-state-case``, ``make scan-shift-case``, ``make gate-open-case``, ``make
+restart-first-frame-case`` and ``make grade-design-case`` run those checks on bad inputs from
+the test cases and pass only when the checks fail there. ``make sim`` runs the twelve bench
+runs, with the clock-gate checks bound, at both grades' periods, and ``make gate-open-case``
+runs at both as well.
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -1362,15 +1370,15 @@ when the checks fail there.
      - flat setup and hold of two abutted copies at SS and FF, and of the block alone, at
        900 MHz and at 800 MHz
      - ``make seam-timing``, ``make seam-timing-800``
-   * - gate-level runs at 900 MHz
-     - the twelve testbench runs on the routed netlist with ``clk`` at 1.111 ns, zero delay.
-       The sign-off runs the netlists at the period of the design description (1.25 ns) for
-       both grades. ``+test=apb_errors`` fails at 1.111 ns and is listed as a miss: it expects
-       its first four APB accesses after the core reset inside the 256-cycle initialization
-       sweep, which lasts 320 ns at 800 MHz but 284 ns at 900 MHz, so its fourth access is
-       answered after the sweep. The other eleven must pass, and the miss must keep its
-       message.
-     - ``make gatesim-900``
+   * - refusals before the core is ready
+     - ``+test=apb_errors`` on two faulty copies of the RTL, one ready 16 cycles early and one
+       that answers before it is ready, at both grades' periods. Each run must fail on an
+       access answered OKAY where PSLVERR was due
+     - ``make apb-ready-case``
+   * - grade design description
+     - ``designs/vechta_eq_900.json`` is what ``scripts/grade_design.py`` writes, and equals
+       ``design.json`` but for the period and target of ``clk``
+     - ``make grade-design``
 
 The SLVT share, the spare cells and the comparison of the Liberty views at SS, TT and FF with
 the routed macro (port setup, hold and clock-to-output within 10 ps) are further checks run by

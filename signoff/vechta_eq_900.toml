@@ -2,7 +2,7 @@
 # layout as the 800 MHz grade.
 include = ["signoff/vechta_eq_900.limits.toml", "signoff/vechta_eq_common.toml"]
 name = "vechta_eq_900"
-design = "design.json"
+design = "designs/vechta_eq_900.json"
 
 [[mode]]
 name = "func"
@@ -14,8 +14,3 @@ name = "shift"
 sdc = ["constraints/vechta_eq.sdc"]
 vars = { SIGNOFF_MODE = "shift", CLK_PERIOD = "1111" }
 
-# power on the sign-off workload at TT at 900 MHz, against the grade's goal of 33.6 mW
-# (specification, section "Speed grades"): the first +period_ns is the one the bench takes, so
-# the workload runs clk at 1.111 ns
-[power]
-workload = "test=workload +period_ns=1.111"

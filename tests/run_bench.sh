@@ -2,6 +2,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# clk periods to run at, in ns, one pass of every run each
+periods=("$@")
+[ ${#periods[@]} -gt 0 ] || periods=(1.25)
+
 build=${BENCH_BUILD:-build/bench}
 binary=$build/obj/Vvechta_eq_tb
 runs=(
@@ -31,11 +35,19 @@ fi
 
 passed=0
 failed=0
+for period in "${periods[@]}"; do
 for run in "${runs[@]}"; do
+  # the bench takes the first +period_ns, so a run with its own (the 4:1 run) runs once
+  if [[ "$run" == *+period_ns=* ]]; then
+    [ "$period" = "${periods[0]}" ] || continue
+    label=own
+  else
+    label=$period
+  fi
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-  log=$build/logs/$name.log
+  log=$build/logs/$name,period_ns=$label.log
   start=$(date +%s.%N)
-  "$binary" $run +period_ns=1.25 > "$log" 2>&1
+  "$binary" $run +period_ns=$period > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "%.2f", end - start }')
   # the simulator's own closing lines start with "- "; a failing run is shown by its reason
@@ -51,7 +63,8 @@ for run in "${runs[@]}"; do
       last="(no output, exit $status)"
     fi
   fi
-  printf '%-28s %6s s  %s\n' "$name" "$seconds" "$last"
+  printf '%-40s %-6s %6s s  %s\n' "$name" "$label" "$seconds" "$last"
+done
 done
 
 echo "$passed passed, $failed failed"
