@@ -26,6 +26,11 @@ layout the worst setup path would fall 74 ps short at 1.111 ns by the sign-off's
 figure is the one that binds. S4 came from the 800 MHz sign-off of the first layout built at
 900 MHz.
 
+T1 to T3 came from a reading of the plan for release 1.4, which runs the 900 MHz grade's
+bench at its own period. The cases were worked by reading the bench, the interface
+specification, the APB unit and the register file, and nothing was run for them, so their
+cycle figures are estimates.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -342,6 +347,43 @@ figure is the one that binds. S4 came from the 800 MHz sign-off of the first lay
        main threshold and SLVT at most 25% of cells.
      - placed timing in the run record "Synthesis margin against placement", and the Vt share
        at sign-off
+   * - T1
+     - The core reset ends at edge b and the core is ready at b + 257. At 1.25 ns the
+       released ``apb_errors`` performs its fourth early access before b + 257, but its
+       ``pready`` comes back through the acknowledge synchronizer some 16 to 27 ``clk``
+       cycles later. A bench that judged each access by when it completes would take that
+       access as falling either side, check only three refusals at either grade, and pass a
+       design that turns ready 16 cycles early (b + 241).
+     - high
+     - The interface specification gives the ``clk`` edges at which the core can take a
+       request, from the ports. ``apb_errors`` judges each early access by those edges,
+       starts the accesses at chosen ``clk`` cycles so that the last refused one is taken
+       within one ``pclk`` period before the ready edge, refuses a read and a write of CTRL,
+       STEP and SLOT_CFG, and ends with an access after the ready edge that is answered OKAY.
+     - ``+test=apb_errors`` at both grades in the sign-off, and ``make apb-ready-case`` (a
+       core ready 16 cycles early, and one that answers before it is ready), which must
+       fail at both periods
+   * - T2
+     - CI ran the 900 MHz configuration's lock and design checks only, and the own bench
+       runs fixed ``+period_ns=1.25``. With the gate-level own run at 1.111 ns gone, a change
+       that breaks a run only at 1.111 ns would pass CI, which is how release 1.3's miss
+       stayed outside the sign-off.
+     - medium
+     - CI's function step runs the 900 MHz configuration's bench, coverage and mutants
+       beside the 800 MHz one's, and ``make sim`` and ``make gate-open-case`` run at both
+       periods. The 4:1 run of ``reset_apb`` keeps its own 2.5 ns.
+     - CI on the release commit
+   * - T3
+     - With the bench out of the fixed set of files, an edit to ``READY_WAIT``, the latency
+       bounds, the reset runs' refusal loops or the sweep check would pass every check at
+       both grades.
+     - medium
+     - Only ``tb/vechta_eq_tb.sv`` leaves the fixed set; the bench's file list and models,
+       the pending list and the model stay fixed. The new part of ``apb_errors`` was written
+       from the interface specification by an engineer who did not write the register file
+       or the APB unit. Its diff against release 1.3's bench is confined to ``apb_errors``'s
+       first part and what that part needs.
+     - the diff in the run record "Release 1.4"
 
 The bench runs and the four-state check run on the RTL, the scan-shift check and the
 floorplan check on the placed design, and the block report and the seam timing on the routed

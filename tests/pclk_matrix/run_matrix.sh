@@ -7,7 +7,9 @@ cd "$(dirname "$0")/../.."
 
 period=${1:?clk period in ns}
 jobs=${2:-4}
-pclk_periods=(10.05 10.25 10.45 10.65 10.85 11.05)
+# 10.25 ns is exactly 8.2 clk periods at 1.25 ns and meets only five phases, which the bench's
+# sweep check fails, so 10.27 ns stands in for it
+pclk_periods=(10.05 10.27 10.45 10.65 10.85 11.05)
 seeds=(1 2 3 4 5 6)
 build=${MATRIX_BUILD:-build/pclk_matrix}
 binary=$build/obj/Vvechta_eq_tb
