@@ -380,9 +380,9 @@ cycle figures are estimates.
      - medium
      - Only ``tb/vechta_eq_tb.sv`` leaves the fixed set; the bench's file list and models,
        the pending list and the model stay fixed. The new part of ``apb_errors`` was written
-       from the interface specification by an engineer who did not write the register file
-       or the APB unit. Its diff against release 1.3's bench is confined to ``apb_errors``'s
-       first part and what that part needs.
+       from the interface specification, apart from the RTL of the register file and the
+       APB unit. Its diff against release 1.3's bench is confined to ``apb_errors``'s first
+       part and what that part needs.
      - the diff in the run record "Release 1.4"
 
 The bench runs and the four-state check run on the RTL, the scan-shift check and the
