@@ -1310,7 +1310,12 @@ stays empty (``make bench-sweep-case`` shows the check failing with ``pclk`` at 
        then the limits: ties at zero input and between lags, the last first lag with the
        longest count, and the next search configured while one runs
    * - ``+test=apb_errors``
-     - every PSLVERR case, unused bits, clear-on-write and write-one-to-clear fields
+     - accesses around the end of the initialization sweep in two core resets, each judged by
+       the ``clk`` edges at which the core can take it (interface specification, section
+       "Core reset"): refused reads and writes of CTRL, STEP and SLOT_CFG, the last refused
+       one with its latest edge at b + 256, and an access after the ready edge answered
+       OKAY. Then every PSLVERR case, unused bits, clear-on-write and write-one-to-clear
+       fields
    * - ``+test=silent_slot``
      - slots enabled on a silent channel before a station of \|x\| = R/2 appears. The output
        is zero while the input is, and then follows the station. Also with the gate off, and
