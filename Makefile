@@ -556,7 +556,7 @@ export STRIP_SCAN_OUT
 # unless SIGNOFF_SIDE_BY_SIDE=0. Each check runs whatever failed before it, and the target fails
 # if any of them failed.
 CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_900.toml
-OWN_CHECKS := check-floorplan check-floorplan-routed check-spares four-state scan-shift seam-timing seam-timing-800 \
+OWN_CHECKS := grade-design check-floorplan check-floorplan-routed check-spares four-state scan-shift seam-timing seam-timing-800 \
 	block-report views-compare lef-check
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
