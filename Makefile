@@ -186,16 +186,19 @@ pclk-matrix:
 
 # Refusals during the initialization sweep (interface specification, section "Core reset").
 # apb_errors runs at both periods on a copy of the RTL for each case: a core that turns ready
-# 16 cycles early, and a register file that answers before the core is ready. Every run must
-# fail on an access answered OKAY where PSLVERR was due.
+# 16 cycles early and a register file that answers before the core is ready, which must fail
+# on an access answered OKAY where PSLVERR was due, and a core that turns ready 2 cycles late,
+# which must fail on the read at the ready edge answered PSLVERR.
 .PHONY: apb-ready-case
 
 APB_READY_CASE_DIR ?= build/own_checks/apb_ready_case
-APB_READY_CASES := ready_16_early answer_before_ready
+APB_READY_CASES := ready_16_early:refused answer_before_ready:refused ready_2_late:answered
 
 apb-ready-case:
 	@dir=$(APB_READY_CASE_DIR); rm -rf $$dir; failed=0; \
-	for case in $(APB_READY_CASES); do \
+	for entry in $(APB_READY_CASES); do \
+	  case=$${entry%%:*}; \
+	  if [ $${entry#*:} = refused ]; then want='answered OKAY, expected PSLVERR'; else want='answered PSLVERR, expected OKAY'; fi; \
 	  mkdir -p $$dir/$$case; cp -r rtl $$dir/$$case/rtl; \
 	  if ! patch -s -p1 -d $$dir/$$case < tests/cases/$$case.patch > $$dir/$$case/patch.log 2>&1; then \
 	    echo "FAIL apb-ready-case: tests/cases/$$case.patch does not apply"; failed=1; continue; \
@@ -205,12 +208,12 @@ apb-ready-case:
 	    log=$$dir/$$case/run_$$period.log; \
 	    $(call SIM_RUN,$$dir/$$case/files.f,vechta_eq_tb,+test=apb_errors +period_ns=$$period) > $$log 2>&1; code=$$?; \
 	    reason=$$(grep -m 1 '^BENCH FAIL' $$log); \
-	    if [ $$code -ne 0 ] && echo "$$reason" | grep -q 'answered OKAY.*expected PSLVERR'; then \
+	    if [ $$code -ne 0 ] && echo "$$reason" | grep -q "$$want"; then \
 	      echo "$$case at $$period ns: $$reason"; \
-	    else echo "FAIL apb-ready-case: $$case does not fail on a refusal at $$period ns, see $$log"; failed=1; fi; \
+	    else echo "FAIL apb-ready-case: $$case does not fail with '$$want' at $$period ns, see $$log"; failed=1; fi; \
 	  done; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS apb-ready-case: both faults fail apb_errors at both periods"; fi; \
+	if [ $$failed -eq 0 ]; then echo "PASS apb-ready-case: every fault fails apb_errors at both periods"; fi; \
 	exit $$failed
 
 # The 900 MHz grade's design file (scripts/grade_design.py) must be design.json with only clk

@@ -360,9 +360,11 @@ cycle figures are estimates.
        starts the accesses at chosen ``clk`` cycles so that the last refused one is taken
        within one ``pclk`` period before the ready edge, refuses a read and a write of CTRL,
        STEP and SLOT_CFG, and ends with an access after the ready edge that is answered OKAY.
+       That access comes some 50 cycles after the ready edge, so a third core reset places a
+       read whose earliest edge is b + 257 or b + 258.
      - ``+test=apb_errors`` at both grades in the sign-off, and ``make apb-ready-case`` (a
-       core ready 16 cycles early, and one that answers before it is ready), which must
-       fail at both periods
+       core ready 16 cycles early, one that answers before it is ready, and one ready 2
+       cycles late), which must fail at both periods
    * - T2
      - CI ran the 900 MHz configuration's lock and design checks only, and the own bench
        runs fixed ``+period_ns=1.25``. With the gate-level own run at 1.111 ns gone, a change

@@ -1314,8 +1314,9 @@ stays empty (``make bench-sweep-case`` shows the check failing with ``pclk`` at 
        the ``clk`` edges at which the core can take it (interface specification, section
        "Core reset"): refused reads and writes of CTRL, STEP and SLOT_CFG, the last refused
        one with its latest edge at b + 256, and an access after the ready edge answered
-       OKAY. Then every PSLVERR case, unused bits, clear-on-write and write-one-to-clear
-       fields
+       OKAY. A third core reset places a read of STEP with its earliest edge at b + 257 or
+       b + 258, which must be answered OKAY with the reset value. Then every PSLVERR case,
+       unused bits, clear-on-write and write-one-to-clear fields
    * - ``+test=silent_slot``
      - slots enabled on a silent channel before a station of \|x\| = R/2 appears. The output
        is zero while the input is, and then follows the station. Also with the gate off, and
@@ -1376,9 +1377,10 @@ runs at both as well.
        900 MHz and at 800 MHz
      - ``make seam-timing``, ``make seam-timing-800``
    * - refusals before the core is ready
-     - ``+test=apb_errors`` on two faulty copies of the RTL, one ready 16 cycles early and one
-       that answers before it is ready, at both grades' periods. Each run must fail on an
-       access answered OKAY where PSLVERR was due
+     - ``+test=apb_errors`` on three faulty copies of the RTL at both grades' periods: a core
+       ready 16 cycles early and one that answers before it is ready must fail on an access
+       answered OKAY where PSLVERR was due, and a core ready 2 cycles late on the read at the
+       ready edge
      - ``make apb-ready-case``
    * - grade design description
      - ``designs/vechta_eq_900.json`` is what ``scripts/grade_design.py`` writes, and equals
