@@ -59,3 +59,14 @@ clone of the repository carries no tags, so none is relied on.
        FF; 31.11 mW at 900 MHz and 29.82 mW at 800 MHz on the sign-off workload; SLVT 7.5%
        (run records "Release 1.3" and "900 MHz closure"). Function, ports, outline, pins,
        macro places, clock gates, the locked testbench and the model unchanged.
+   * - 1.4
+     - 64fcd01
+     - (below)
+     - 2026-12-21
+     - The 900 MHz grade's function signed off at its own clock: its configuration names
+       ``designs/vechta_eq_900.json``, ``design.json`` with ``clk`` at 1.111 ns, so its bench,
+       coverage, mutant, gate-level and power runs are at 1.111 ns. The first part of the
+       testbench's ``apb_errors``, which failed there, judges each early access by the ``clk``
+       edges that can take it, as the interface specification now states (design review T1
+       to T3). RTL changed in a comment only; netlist and layout equal release 1.3's byte for
+       byte, and every sign-off figure equals release 1.3's (run record "Release 1.4").

@@ -318,3 +318,26 @@ detailed routing cleared in every routed run. Area is the core area and its util
      - 1
      - 0 judged
      - 47,411 um², 53.38%
+   * - First release 1.4 build (`Release 1.4`)
+     - a9d1d90
+     - 1
+     - SIGNOFF PASS for both grades with --record, own checks passed; stopped before the
+       runs with the release bars to add the read at the ready edge to ``apb_errors``
+     - +48.6
+     - 0
+     - +10.8 (FF)
+     - 1
+     - 0 judged
+     - 47,411 um², 53.38%
+   * - Release build (`Release 1.4`)
+     - 64fcd01
+     - 1
+     - SIGNOFF PASS for both grades with --record and with --release, each grade's function
+       at its own period, every power goal met, own checks passed, hand-off built; slack at
+       1.111 ns, +187.6 ps at 1.25 ns; netlist and routed layout equal to release 1.3's
+     - +48.6
+     - 0
+     - +10.8 (FF)
+     - 1
+     - 0 judged
+     - 47,411 um², 53.38%

@@ -14,7 +14,7 @@ vechta_eq,setup_slack_ns,0.187598
 vechta_eq,synth_cells,47288
 vechta_eq,timed_endpoints,47012
 vechta_eq,wire_length_um,470454
-vechta_eq_900,bench_cycles_per_result,15.966
+vechta_eq_900,bench_cycles_per_result,15.958
 vechta_eq_900,bench_passthrough_cycles,3
 vechta_eq_900,cell_area_um2,8425.93
 vechta_eq_900,core_area_um2,47411.2
