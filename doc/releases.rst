@@ -61,7 +61,7 @@ clone of the repository carries no tags, so none is relied on.
        macro places, clock gates, the locked testbench and the model unchanged.
    * - 1.4
      - 64fcd01
-     - (below)
+     - 62b5607
      - 2026-12-21
      - The 900 MHz grade's function signed off at its own clock: its configuration names
        ``designs/vechta_eq_900.json``, ``design.json`` with ``clk`` at 1.111 ns, so its bench,
