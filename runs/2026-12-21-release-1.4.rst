@@ -574,6 +574,10 @@ block report, the comparison of the six Liberty views with the routed netlist an
 check. The bench runs with the clock-gate checks at both periods, the gates held open at both
 periods, the refusal cases and the restart check are RTL checks and ran in CI.
 
+CI (``.ci/run`` on a clean clone with an empty HOME, 8 threads) passed on the record commit
+d246fc2 with 6 passed and 0 failed in 15.9 minutes, the 900 MHz configuration's bench,
+coverage and mutants among its function checks.
+
 Attempts before the release build
 ---------------------------------
 
