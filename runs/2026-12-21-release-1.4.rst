@@ -117,9 +117,9 @@ The lines that the sign-off's bench printed in the release build:
 The bench's clock generator rounds each half period to its 1 ps precision, so
 ``+period_ns=1.111`` runs ``clk`` at 1.112 ns, as the first line says.
 
-The bench's diff against release 1.3 (``git diff ef795d1 64fcd01 -- tb/vechta_eq_tb.sv``) adds
-the helpers that only this part uses, ahead of the test, and replaces the part itself. No
-other line of the bench changes::
+The bench's diff against release 1.3 (``git diff ef795d1 64fcd01 -- tb/vechta_eq_tb.sv``)
+adds the functions and tasks that only this part uses, ahead of the test, and replaces the part
+itself. No other line of the bench changes::
 
     diff --git a/tb/vechta_eq_tb.sv b/tb/vechta_eq_tb.sv
     index 572e281..cfeb767 100644
