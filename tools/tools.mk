@@ -24,10 +24,11 @@ LAYOUT_VIEWER = openroad -exit -no_splash
 
 # simulation
 SIM = poppy
-# $(call SIM_RUN,file list,top,more arguments): four states, exits 1 on an error
-SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) $(3)
+# $(call SIM_RUN,file list,top,more arguments): four states, exits 1 on an error, through the
+# hook tools/sim_run.sh, which the own checks' scripts under tests/ call too
+SIM_RUN = CHECK_THREADS=$(CHECK_THREADS) tools/sim_run.sh $(1) $(2) $(3)
 # netlists: cell models without a timescale, no delays
-SIM_GATE_OPTIONS = --timescale 1ns/1ps -nospecify
+SIM_GATE_OPTIONS = --gates
 
 # equivalence
 EQUIV = eqcheck
