@@ -1143,6 +1143,12 @@ When an access is taken follows from the ports, in these steps:
 So an access whose latest edge, the later of c + 3 and b + 66, comes before b + 257 is refused;
 one whose earliest edge, the later of c + 2 and b + 66, is at or after b + 257 is performed
 normally; and one with c = b + 254 may go either way, with an effect that matches its answer.
+Note that this edge admits a core that turns ready one cycle early, at b + 256. Such a core
+performs an access with c = b + 254 taken at c + 2, which the bound allows, and breaks the
+bound only on an access with c = b + 253 taken at c + 3, where the synchronizer's first sample
+decides, so a test at the ports cannot be sure to catch it. A core that turns ready two cycles
+early breaks the bound on every access with c = b + 253, and one that turns ready a cycle late
+on an access with c = b + 255 taken at c + 2.
 ``pready`` rises one to four ``pclk`` cycles after the core performed the access, behind the
 acknowledge's ``pclk`` synchronizer, and does not tell which side of the ready edge the access
 was taken.

@@ -716,8 +716,9 @@ with its own ``clk`` period: ``design.json`` at 1.25 ns for 800 MHz, and
 ``designs/vechta_eq_900.json`` at 1.111 ns for 900 MHz. The second is generated from the first
 by ``scripts/grade_design.py`` and differs from it only in ``clk``, which ``make
 grade-design`` checks. Each grade's sign-off therefore runs the testbench on the RTL and on
-both netlists, the coverage and mutant runs and the power workload at its own period. The 4:1
-run of ``reset_apb`` keeps its own 2.5 ns at both grades.
+both netlists, the coverage and mutant runs and the power workload at its own period, which
+the testbench's ``clk`` keeps exact at its 1 ps time precision (high for the rounded half
+period, low for the rest). The 4:1 run of ``reset_apb`` keeps its own 2.5 ns at both grades.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -1310,13 +1311,15 @@ stays empty (``make bench-sweep-case`` shows the check failing with ``pclk`` at 
        then the limits: ties at zero input and between lags, the last first lag with the
        longest count, and the next search configured while one runs
    * - ``+test=apb_errors``
-     - accesses around the end of the initialization sweep in two core resets, each judged by
-       the ``clk`` edges at which the core can take it (interface specification, section
-       "Core reset"): refused reads and writes of CTRL, STEP and SLOT_CFG, the last refused
-       one with its latest edge at b + 256, and an access after the ready edge answered
-       OKAY. A third core reset places a read of STEP with its earliest edge at b + 257 or
-       b + 258, which must be answered OKAY with the reset value. Then every PSLVERR case,
-       unused bits, clear-on-write and write-one-to-clear fields
+     - accesses around the end of the initialization sweep, each placed by its request edge c
+       and judged by the ``clk`` edges at which the core can take it (interface
+       specification, section "Core reset"). Two core resets give refused reads and writes
+       of CTRL, STEP and SLOT_CFG, the last one at c = b + 253, and an access after the ready
+       edge answered OKAY. Two more each place a write and a read of STEP at c = b + 254,
+       whose effect must match its answer, and a fifth a read of STEP at c = b + 255, which
+       must be answered OKAY with the reset value. Every request edge is kept 20 ps from the
+       ``clk`` edges. Then every PSLVERR case, unused bits, clear-on-write and
+       write-one-to-clear fields
    * - ``+test=silent_slot``
      - slots enabled on a silent channel before a station of \|x\| = R/2 appears. The output
        is zero while the input is, and then follows the station. Also with the gate off, and
@@ -1377,10 +1380,10 @@ runs at both as well.
        900 MHz and at 800 MHz
      - ``make seam-timing``, ``make seam-timing-800``
    * - refusals before the core is ready
-     - ``+test=apb_errors`` on three faulty copies of the RTL at both grades' periods: a core
-       ready 16 cycles early and one that answers before it is ready must fail on an access
-       answered OKAY where PSLVERR was due, and a core ready 2 cycles late on the read at the
-       ready edge
+     - ``+test=apb_errors`` on five faulty copies of the RTL at both grades' periods: a core
+       ready 16 or 2 cycles early and one that answers before it is ready must fail on an
+       access answered OKAY where PSLVERR was due, and a core ready 1 or 2 cycles late on the
+       read at the ready edge
      - ``make apb-ready-case``
    * - grade design description
      - ``designs/vechta_eq_900.json`` is what ``scripts/grade_design.py`` writes, and equals
@@ -1392,3 +1395,109 @@ the routed macro (port setup, hold and clock-to-output within 10 ps) are further
 ``make signoff``, as is the block report, which gives the threshold mix by unit. ``make
 endpoint-table`` tabulates the setup endpoints by unit at placement, after the clock tree or on
 the routed layout. Figures that rest on the SRAM's typical-only view are estimates.
+
+Known limitations
+=================
+
+These are the limits of the release and of its checks that are known and not fixed, each with
+the reason it stands and where it was found.
+
+.. list-table:: Known limitations
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Limitation
+     - Reason
+     - Where found
+   * - A core that turns ready one cycle early (edge b + 256) passes ``apb_errors``: it takes
+       the access with c = b + 254 and performs it.
+     - The request bound lets an access with c = b + 254 go either way, and the core breaks
+       the bound only on an access with c = b + 253 taken at c + 3, which simulation never
+       shows. Two cycles early fails.
+     - reading of the bound (interface specification, section "Core reset")
+   * - An access taken at c + 3 never occurs in simulation.
+     - The simulated synchronizer always decides at c, so every request is taken at c + 2.
+       The bench judges each access by both edges.
+     - ``apb_errors`` logs (run record "Release 1.4")
+   * - ``tb/vechta_eq_tb.sv`` is outside the fixed set of files for this release.
+     - The bench's clock generator and the first part of ``apb_errors`` changed. The diff
+       against release 1.4 is in the run record.
+     - run record "Release 1.5"
+   * - At 900 MHz the west cascade registers hold setup with +48.6 ps of the 266 ps that the
+       cascade's 810 ps budgets leave inside the block, the smallest setup margin of the
+       layout.
+     - It meets the budget, which the chip sets for the cascade between abutted copies.
+     - sign-off ``slack`` (run record "900 MHz closure")
+   * - Hold at FF is +10.8 ps in the block and +11.3 ps inside either abutted copy, against the
+       10 ps margin.
+     - The binding paths are scan hops that SLVT and LVT launching flops made shorter.
+     - design review S3
+   * - In the functional mode the two scan hops out of the lockup latches carry the crossings'
+       bound and no hold check.
+     - Their hold relation in that mode depends on the grade's period. The shift mode times
+       them in full.
+     - design review S4
+   * - With ``scan_en`` held by case analysis, the layout's own timer slows some restorer arcs
+       by up to 45 ps that the sign-off's timer does not.
+     - The layout's stages and ``make endpoint-table`` therefore read ``scan_en`` free after
+       the clock tree.
+     - run record "900 MHz closure"
+   * - The mutant draw is caught at 27 of 30 (one set aside by the sign-off's rule). Survivor
+       12, the echo gate held open, changes power only and is caught by ``make
+       gate-open-case``, which the sign-off does not run. Survivors 15 and 21 rest on
+       reasoning.
+     - No function at the ports differs for the three survivors.
+     - run record "Sign-off after the level gate"
+   * - The clock-gate checks (``tb/vechta_eq_gates.sv``) run only in the project's own bench
+       runs.
+     - The sign-off's design check counts a ``bind`` as the bench reaching inside the design,
+       and its mutant check flattens the RTL.
+     - run record "Release 1.2"
+   * - The sign-off's RTL check rests 561 of 34,634 compare points (the echo search's split
+       product registers) on random cycles.
+     - Synthesis retimed the 13 by 13 product, so its registers differ from the RTL's single
+       product.
+     - sign-off ``rtl`` (run records "First whole sign-off" and "Release 1.4")
+   * - 13 of 325 branches stay uncovered.
+     - Eleven are the else arms of the load selects that the bank gates keep, reached only
+       with ``scan_en`` holding a gate open, and two sit behind the echo and register gates.
+     - sign-off ``coverage``, design review P3
+   * - The sign-off's power run reads SRAM words in each slot's first frame that the cut sweep
+       does not write and that the simulation fills at random, about 0.45 mW of flop and logic
+       power that steady operation would not see.
+     - The sweep writes only the state words.
+     - run record "Power recovery"
+   * - The acknowledge of a cut per-slot write can be taken for the next access only at a
+       clock ratio of 4:1, so that check rests on one run with ``pclk`` locked at four core
+       periods.
+     - At the swept ratios the next access comes too late to meet it.
+     - run record "Silent slot and cut per-slot write"
+   * - The correlation bar of ``silent_slot`` holds for a station whose modulation starts at
+       the same sample on every slot. Random starts fell below it in about 1.3% of cases.
+     - The bar was set on the bench's station.
+     - study of the model alone (run record "Silent slot and cut per-slot write")
+   * - On a restart the reference model zeroes the phase values, while the RTL keeps them with
+       their valid flags cleared.
+     - Both give the same results, because an invalid phase is never used, and the interface
+       specification leaves that value open (section "State of a slot").
+     - run record "Sign-off after the level gate"
+   * - The Liberty views carry no derates on clock-to-output.
+     - The top must apply the derates of the integration notes, section "Timing views and
+       derates".
+     - integration notes
+   * - The post-route ECO's router may move wire segments of nets that no change names. On
+       release 1.1 it moved three, on releases 1.2 to 1.4 none.
+     - The requirement that no other wire moves rests on each build's own comparison
+       (``scripts/compare_routes.py``).
+     - run record "Release 1.1"
+   * - The ECO's hold guard of 2 ps over the 10 ps margin rests on the differences between its
+       own timing, the sign-off's and the abutted pair's, measured on three builds (0.5 to
+       0.8 ps).
+     - No build has shown a larger difference.
+     - section "Post-route ECO", run record "Post-route ECO"
+   * - No fix has used a spare cell yet.
+     - Their use by metal alone rests on the wiring that ``make check-spares`` checks.
+     - ``make check-spares``
+   * - Paths through the SRAMs are estimates.
+     - The SRAM has a typical-only timing view.
+     - integration notes, section "SRAM timing view"
