@@ -15,6 +15,9 @@ export BUILD_DIR PLATFORM_DIR SDC_FILE FLOW_HOME CLK_PERIOD
 
 include tools/tools.mk
 
+# for the own checks' scripts under tests/
+export DESIGN PNR CHECK_PNR CHECK_THREADS SEAM_STA
+
 .DEFAULT_GOAL := all
 
 # names the design tools, for CI's check that the machine has them
@@ -71,6 +74,7 @@ rtl-lint:
 
 # clk periods of the two speed grades, in ns (specification, section "Speed grades")
 BENCH_PERIODS := 1.25 1.111
+export BENCH_PERIODS
 
 sim:
 	tests/run_bench.sh $(BENCH_PERIODS)
@@ -83,14 +87,7 @@ sim:
 SWEEP_CASE_DIR ?= build/own_checks/bench_sweep_case
 
 bench-sweep-case:
-	@dir=$(SWEEP_CASE_DIR); mkdir -p $$dir; \
-	$(call SIM_RUN,tb/bench.f,vechta_eq_tb,+test=workload +period_ns=1.25) > $$dir/swept.log 2>&1; swept=$$?; \
-	$(call SIM_RUN,tb/bench.f,vechta_eq_tb,+test=workload +pclk_ns=10.0 +period_ns=1.25) > $$dir/fixed.log 2>&1; fixed=$$?; \
-	grep -h -E '^(pclk|BENCH)' $$dir/swept.log $$dir/fixed.log; \
-	if [ $$swept -eq 0 ] && grep -q '^BENCH PASS' $$dir/swept.log && [ $$fixed -ne 0 ] \
-	  && grep -q '^BENCH FAIL pclk phase not swept' $$dir/fixed.log; then \
-	  echo "PASS bench-sweep-case: the bench fails with pclk at exactly 10 ns"; \
-	else echo "FAIL bench-sweep-case: the bench does not fail on its sweep check with pclk at exactly 10 ns, see $$dir"; exit 1; fi
+	@tests/bench_sweep_case.sh $(SWEEP_CASE_DIR)
 
 # Power of the last whole sign-off run by group, unit, gated bank and kind of clock gate, with
 # the gates and the buffers behind them read from the routed layout.
@@ -110,39 +107,18 @@ power-split: $(BUILD_DIR)/gds.stamp
 # the sweep's initial flag on the restart bit, where the check must fail.
 .PHONY: restart-first-frame restart-first-frame-case
 
-# $(call restart_first_frame,rtl folder,work folder)
-define restart_first_frame
-mkdir -p $(2); \
-{ grep '^rtl/' tb/bench.f | sed "s|^rtl/|$(1)/|"; echo tb/models/fakeram7_256x256.sv; \
-  echo tb/models/ICGx1_ASAP7_75t_R.sv; echo tests/restart_first_frame/restart_first_frame_tb.sv; } > $(2)/files.f; \
-$(call SIM_RUN,$(2)/files.f,restart_first_frame_tb,) > $(2)/run.log 2>&1; code=$$?; \
-grep -E '^(PASS|FAIL) restart-first-frame' $(2)/run.log; \
-[ $$code -eq 0 ] && grep -q '^PASS restart-first-frame' $(2)/run.log && ! grep -q '^FAIL' $(2)/run.log
-endef
-
 restart-first-frame:
-	@$(call restart_first_frame,rtl,$(CHECK_DIR)/restart_first_frame)
+	@tests/restart_first_frame.sh rtl $(CHECK_DIR)/restart_first_frame
 
 restart-first-frame-case:
-	@dir=$(CHECK_DIR)/restart_first_frame_case; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
-	patch -s -p1 -d $$dir < tests/cases/initial_flag_as_restart.patch || { echo "FAIL restart-first-frame-case: the patch does not apply"; exit 1; }; \
-	if ( $(call restart_first_frame,$$dir/rtl,$$dir) ); then \
-	  echo "FAIL restart-first-frame-case: the check passes on tests/cases/initial_flag_as_restart.patch"; exit 1; \
-	elif grep -q 'restart written during the first frame was lost' $$dir/run.log; then \
-	  echo "PASS restart-first-frame-case: the check fails on tests/cases/initial_flag_as_restart.patch"; \
-	else echo "FAIL restart-first-frame-case: the check fails for another reason, see $$dir/run.log"; exit 1; fi
+	@tests/restart_first_frame_case.sh $(CHECK_DIR)/restart_first_frame_case
 
 # Duty of each clock gate on the workload, from the bound checks' counts: the figures of the
 # specification's table of gates.
 .PHONY: gate-duty
 
 gate-duty:
-	@dir=$(CHECK_DIR)/gate_duty; mkdir -p $$dir; { cat tb/bench.f; echo tb/vechta_eq_gates.sv; } > $$dir/files.f; \
-	$(call SIM_RUN,$$dir/files.f,vechta_eq_tb,+test=workload +period_ns=1.25 +gate_duty) > $$dir/run.log 2>&1; \
-	grep -q '^BENCH PASS' $$dir/run.log || { echo "FAIL gate-duty: the workload fails, see $$dir/run.log"; exit 1; }; \
-	grep '^GATE ' $$dir/run.log | sed 's/^GATE vechta_eq_tb\.dut\.//' | sort > $$dir/duty.txt; \
-	[ $$(wc -l < $$dir/duty.txt) -eq 29 ] || { echo "FAIL gate-duty: $$(wc -l < $$dir/duty.txt) gates counted, 29 expected"; exit 1; }; \
-	cat $$dir/duty.txt
+	@tests/gate_duty.sh $(CHECK_DIR)/gate_duty
 
 # The clock-gate checks (tb/vechta_eq_gates.sv) against gates held open. The workload runs at
 # both grades' periods on a copy of the RTL as it stands, which must pass, and on a copy for
@@ -153,27 +129,7 @@ GATE_CASE_DIR ?= build/own_checks/gate_open_case
 GATE_CASES := macro_gate_open bank_gate_open echo_gate_open
 
 gate-open-case:
-	@dir=$(GATE_CASE_DIR); rm -rf $$dir; failed=0; \
-	for case in clean $(GATE_CASES); do \
-	  mkdir -p $$dir/$$case; cp -r rtl $$dir/$$case/rtl; \
-	  if [ $$case != clean ] && ! patch -s -p1 -d $$dir/$$case < tests/cases/$$case.patch > $$dir/$$case/patch.log 2>&1; then \
-	    echo "FAIL gate-open-case: tests/cases/$$case.patch does not apply"; failed=1; continue; \
-	  fi; \
-	  { sed "s|^rtl/|$$dir/$$case/rtl/|" tb/bench.f; echo tb/vechta_eq_gates.sv; } > $$dir/$$case/files.f; \
-	  for period in $(BENCH_PERIODS); do \
-	    log=$$dir/$$case/run_$$period.log; \
-	    $(call SIM_RUN,$$dir/$$case/files.f,vechta_eq_tb,+test=workload +period_ns=$$period) > $$log 2>&1; code=$$?; \
-	    gate=$$(grep -c 'clock gate .* pulses in a cycle that does not load' $$log); \
-	    if [ $$case = clean ]; then \
-	      if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ $$gate -eq 0 ]; then \
-	        echo "clean copy at $$period ns: workload passes"; else echo "FAIL gate-open-case: the clean copy fails at $$period ns, see $$log"; failed=1; fi; \
-	    elif [ $$code -ne 0 ] && [ $$gate -gt 0 ]; then \
-	      echo "$$case at $$period ns: fails, $$(grep -m 1 -o 'clock gate [^(]*' $$log)held open"; \
-	    else echo "FAIL gate-open-case: $$case passes the gate checks at $$period ns, see $$log"; failed=1; fi; \
-	  done; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS gate-open-case: every gate held open fails the gate checks at both periods"; fi; \
-	exit $$failed
+	@tests/gate_open_case.sh $(GATE_CASE_DIR) $(GATE_CASES)
 
 # Every bench run at six pclk periods and six seeds at one clk period (MATRIX_PERIOD, ns), to
 # find checks that hold at some pclk phases only.
@@ -225,64 +181,7 @@ grade-design:
 	@python3 scripts/grade_design.py --check
 
 grade-design-case:
-	@dir=$(CHECK_DIR)/grade_design_case; rm -rf $$dir; mkdir -p $$dir; failed=0; \
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["bench"]["plusargs"] = [a.replace("+period_ns=2.5", "+period_ns=1.111") for a in d["bench"]["plusargs"]]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' designs/$(DESIGN)_900.json $$dir/bench_run.json; \
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  [c.update(period_ns=9.0, target_ns=9.0) for c in d["clocks"] if c["port"] == "pclk"]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' designs/$(DESIGN)_900.json $$dir/pclk.json; \
-	for copy in bench_run pclk; do \
-	  if python3 scripts/grade_design.py --check --grade $$dir/$$copy.json > $$dir/$$copy.log 2>&1; then \
-	    echo "FAIL grade-design-case: the check passes on $$copy.json"; failed=1; \
-	  else echo "$$copy.json: $$(grep -m 1 '^FAIL' $$dir/$$copy.log)"; fi; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS grade-design-case: the check fails on both copies"; fi; \
-	exit $$failed
-
-# Survivor 4 of the mutant check against the RTL, by the proof in tests/mutant_proof. The tasks
-# run one after another, from the repository root with their inputs and results in
-# MUTANT_PROOF_DIR, which the .sby files name. The proofs and the sanity runs must pass, and the
-# lemma with the tap input left open and the unit on the bad copy must each end in a
-# counterexample.
-.PHONY: mutant-proof
-
-MUTANT_PROOF_DIR := build/mutant_proof
-MUTANT_PROOF_TASKS := lane:forward:PASS lane:feedback:PASS lane_open::FAIL \
-	unit:prove:PASS unit:good:PASS unit:cover:PASS unit:bad:FAIL
-
-mutant-proof:
-	@dir=$(MUTANT_PROOF_DIR); rm -rf $$dir; mkdir -p $$dir; failed=0; \
-	for store in mutant:coef_store_mutant4 toggle:coef_store_toggle_between; do \
-	  copy=eq_coef_store_$${store%%:*}.sv; cp rtl/eq_coef_store.sv $$dir/$$copy; \
-	  patch -s -F 0 -d $$dir $$copy < tests/cases/$${store#*:}.patch >> $$dir/patch.log 2>&1 \
-	    || { echo "FAIL tests/cases/$${store#*:}.patch does not apply, see $$dir/patch.log"; failed=1; }; \
-	done; \
-	for model in 0 1 0_open; do \
-	  open=$$( [ $$model = 0_open ] && echo '-D OPEN_TAP' ); \
-	  { yosys -q -p "read_slang --top lane_pair $$open -G FEEDBACK=$${model%_open} rtl/eq_pkg.sv rtl/eq_lane.sv \
-	      tests/mutant_proof/lane_pair.sv; prep -top lane_pair; memory_map; opt -fast; write_json $$dir/lane_$$model.json" \
-	    && python3 tests/mutant_proof/abstract_mul.py $$dir/lane_$$model.json $$dir/lane_$${model}_abstract.json lane_pair; } \
-	    >> $$dir/lane_models.log 2>&1 || { echo "FAIL lane model $$model, see $$dir/lane_models.log"; failed=1; }; \
-	done; \
-	for task in $(MUTANT_PROOF_TASKS); do \
-	  IFS=: read -r file name want <<< "$$task"; \
-	  work=$$file$${name:+_$$name}; label="$$file$${name:+ $$name}"; start=$$SECONDS; \
-	  sby -f -j 2 -d $$dir/$$work tests/mutant_proof/$$file.sby $$name > $$dir/$$work.log 2>&1; code=$$?; \
-	  seconds=$$((SECONDS - start)); \
-	  status=$$(cut -d' ' -f1 $$dir/$$work/status 2>/dev/null); \
-	  result=$$(grep -o 'DONE (.*)' $$dir/$$work.log | tail -n 1); \
-	  trace=$$(sed -n 's/.*failed assertion .* at \([^ ]*\)\(.*\)/counterexample at \1\2/p' $$dir/$$work.log | head -n 1); \
-	  if [ $$want = PASS ] && [ $$code -eq 0 ] && [ "$$status" = PASS ]; then \
-	    echo "PASS $$label, $$seconds s: $$result"; \
-	  elif [ $$want = FAIL ] && [ $$code -eq 2 ] && [ "$$status" = FAIL ] && [ -n "$$trace" ]; then \
-	    echo "PASS $$label, $$seconds s: $$result as required, $$trace"; \
-	  else \
-	    echo "FAIL $$label, $$seconds s: $${result:-no result, exit $$code}, $$want required, see $$dir/$$work.log"; failed=1; \
-	  fi; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS mutant-proof"; else echo "FAIL mutant-proof"; fi; \
-	exit $$failed
+	@tests/grade_design_case.sh $(CHECK_DIR)/grade_design_case
 
 # synthesis
 
@@ -396,72 +295,8 @@ $(BUILD_DIR)/place_netlist.stamp: $(BUILD_DIR)/place.stamp $(RULES)
 
 # The placed database against what the flow must never leave behind: an endpoint without a
 # constraint, a constraint that names nothing, a macro out of place, a supply pin left open.
-define CHECK_PLACE
-source flow/libraries.tcl
-read_db $$::env(BUILD_DIR)/place.odb
-read_sdc $$::env(SDC_FILE)
-set faults 0
-proc verdict {ok rule detail} {
-  puts "[expr {$$ok ? {PASS} : {FAIL}}] $$rule: $$detail"
-  if {!$$ok} { incr ::faults }
-}
-
-set report $$::env(BUILD_DIR)/check_setup.rpt
-check_setup -verbose > $$report
-verdict [expr {[file size $$report] == 0}] constraints "check_setup lists [file size $$report] bytes in $$report"
-
-set block [ord::get_db_block]
-set core [$$block getCoreArea]
-set macros [lmap inst [$$block getInsts] { expr {[[$$inst getMaster] isBlock] ? $$inst : [continue]} }]
-set outside {}
-set overlaps {}
-foreach inst $$macros {
-  set box [$$inst getBBox]
-  if {[$$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}
-      || [$$box xMin] < [$$core xMin] || [$$box yMin] < [$$core yMin]
-      || [$$box xMax] > [$$core xMax] || [$$box yMax] > [$$core yMax]} {
-    lappend outside [$$inst getName]
-  }
-  foreach other $$macros {
-    if {$$other eq $$inst} { break }
-    set obox [$$other getBBox]
-    if {[$$box xMin] < [$$obox xMax] && [$$obox xMin] < [$$box xMax]
-        && [$$box yMin] < [$$obox yMax] && [$$obox yMin] < [$$box yMax]} {
-      lappend overlaps "[$$inst getName]/[$$other getName]"
-    }
-  }
-}
-verdict [expr {[llength $$macros] > 0 && ![llength $$outside]}] macros "[llength $$macros] placed inside the core; outside or unplaced: $$outside"
-verdict [expr {![llength $$overlaps]}] macro_overlap "overlapping: $$overlaps"
-verdict [expr {![catch {check_placement -verbose} message]}] placement "check_placement [expr {$$message eq {} ? {found nothing} : $$message}]"
-
-set open_pins 0
-foreach inst [$$block getInsts] {
-  foreach iterm [$$inst getITerms] {
-    if {[$$iterm getSigType] in {POWER GROUND}
-        && ([$$iterm getNet] eq "NULL" || [[$$iterm getNet] getName] ni {VDD VSS})} {
-      incr open_pins
-    }
-  }
-}
-verdict [expr {$$open_pins == 0}] supply_pins "$$open_pins supply pins not on VDD or VSS"
-foreach net {VDD VSS} {
-  set ok [expr {![catch {check_power_grid -net $$net} message]}]
-  verdict $$ok grid_$$net [expr {$$ok ? "every shape of $$net is connected" : $$message}]
-}
-
-puts "placement check: $$faults failed"
-exit [expr {$$faults > 0}]
-endef
-export CHECK_PLACE
-
 check-place: $(BUILD_DIR)/place.stamp
-	@printf '%s\n' "$$CHECK_PLACE" > $(BUILD_DIR)/check_place.tcl
-	@$(PNR) $(BUILD_DIR)/check_place.tcl > $(LOGS)/check_place.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)|placement check' $(LOGS)/check_place.log; \
-	if grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(LOGS)/check_place.log; then \
-	  echo "FAIL sdc: constraints above name nothing"; exit 1; fi; \
-	exit $$status
+	@tests/check_place.sh
 
 # the early sign-off of both grades on the placed layout, one after the other
 early: $(BUILD_DIR)/place.stamp
@@ -485,38 +320,16 @@ check-spares: $(BUILD_DIR)/finish.stamp
 
 # one spare moved by a site and one spare input left open must fail the check
 check-spares-case: $(BUILD_DIR)/finish.stamp
-	@dir=$(CHECK_DIR)/spares_case; rm -rf $$dir; mkdir -p $$dir; \
-	CASE_DIR=$$dir $(PNR) tests/cases/spare_moved.tcl > $$dir/case.log 2>&1 \
-	  || { tail -n 5 $$dir/case.log; echo "FAIL check-spares-case: no layout with the faults"; exit 1; }; \
-	CHECK_LAYOUT=$$dir/spare_moved.odb $(PNR) scripts/check_spares.tcl > $$dir/check.log 2>&1; status=$$?; \
-	grep -E '^FAIL' $$dir/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL spare_places: .*spare_g00_nand20' $$dir/check.log \
-	    && grep -q '^FAIL spare_wiring: .*spare_g01_inv0/A on open' $$dir/check.log; then \
-	  echo "PASS check-spares-case: the check fails on a moved spare and an open spare input"; \
-	else echo "FAIL check-spares-case: the check does not fail on a moved spare and an open spare input"; exit 1; fi
+	@tests/check_spares_case.sh $(CHECK_DIR)/spares_case
 
 # the post-route ECO's comparison of wires, on a copy of its DEF with one pin of a net that
 # no change names moved to another net, must fail
 eco-routes-case: $(BUILD_DIR)/eco.stamp
-	@dir=$(CHECK_DIR)/eco_routes_case; rm -rf $$dir; mkdir -p $$dir; \
-	python3 tests/cases/rewire_def_net.py $(BUILD_DIR)/eco.def $(BUILD_DIR)/reports/eco_changes.txt $$dir/eco.def \
-	  || { echo "FAIL eco-routes-case: no DEF with a pin moved"; exit 1; }; \
-	python3 scripts/compare_routes.py $(BUILD_DIR)/eco_before.def $$dir/eco.def $(BUILD_DIR)/reports/eco_changes.txt \
-	  > $$dir/check.log; status=$$?; grep '^FAIL' $$dir/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL other_connections: ' $$dir/check.log; then \
-	  echo "PASS eco-routes-case: the comparison fails on a pin moved between nets that no change names"; \
-	else echo "FAIL eco-routes-case: the comparison does not fail on a pin moved between nets"; exit 1; fi
+	@tests/eco_routes_case.sh $(CHECK_DIR)/eco_routes_case
 
 # the outline before the die-area goal, 248.4 x 196.56 um, must fail on aspect and area
 check-floorplan-case: $(BUILD_DIR)/place.stamp
-	@dir=$(CHECK_DIR)/floorplan_case; rm -rf $$dir; mkdir -p $$dir; \
-	CASE_DIR=$$dir $(PNR) tests/cases/old_outline.tcl > $$dir/case.log 2>&1 \
-	  || { tail -n 5 $$dir/case.log; echo "FAIL check-floorplan-case: no layout with the old outline"; exit 1; }; \
-	CHECK_LAYOUT=$$dir/old_outline.odb $(PNR) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
-	grep -E '^FAIL (outline|die)' $$dir/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL outline_aspect:' $$dir/check.log && grep -q '^FAIL die_area:' $$dir/check.log; then \
-	  echo "PASS check-floorplan-case: the check fails on the outline of 248.4 x 196.56 um"; \
-	else echo "FAIL check-floorplan-case: the check does not fail on the outline of 248.4 x 196.56 um"; exit 1; fi
+	@tests/check_floorplan_case.sh $(CHECK_DIR)/floorplan_case
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level below.
@@ -635,46 +448,17 @@ clean:
 
 CHECK_DIR := build/own_checks
 
-# The kit-style gate model lets a 0 to X clock change act as an edge, which hides a gate
-# left shut during reset, so the bench also runs with a gate that stays shut on an unknown
-# enable.
-FOUR_STATE_GATES := open:tb/models/ICGx1_ASAP7_75t_R.sv shut:tests/four_state/icg_unknown_shut.sv
-
-# $(call four_state,rtl folder,work folder)
-define four_state
-mkdir -p $(2); failed=0; \
-for gate in $(FOUR_STATE_GATES); do \
-  name=$${gate%%:*}; \
-  printf '%s\n' $(patsubst rtl/%,$(1)/%,$(RTL)) $${gate#*:} tb/models/fakeram7_256x256.sv \
-    tests/four_state/four_state_tb.sv > $(2)/$$name.f; \
-  for cycles in 1 4; do \
-    run="gates $$name on an unknown enable, reset length $$cycles"; \
-    log=$(2)/$${name}_reset$$cycles.log; \
-    $(call SIM_RUN,$(2)/$$name.f,four_state_tb,+reset_clk_cycles=$$cycles +reset_pclk_cycles=$$cycles) > $$log 2>&1; \
-    code=$$?; last=$$(grep -E '^(PASS|FAIL) four-state' $$log | tail -n 1); \
-    if [ $$code -eq 0 ] && [ "$${last%%:*}" = "PASS four-state" ]; then echo "PASS $$run"; \
-    else echo "FAIL $$run: $${last:-no result, exit $$code}, see $$log"; grep -m 3 -o 'FAIL .*' $$log | grep -v '^FAIL four-state'; failed=1; fi; \
-  done; \
-done; \
-if [ $$failed -eq 0 ]; then echo "PASS four-state: $(1)"; else echo "FAIL four-state: $(1)"; fi; \
-exit $$failed
-endef
-
 four-state:
-	@$(call four_state,rtl,$(CHECK_DIR)/four_state)
+	@tests/four_state.sh rtl $(CHECK_DIR)/four_state
 
 four-state-case:
-	@dir=$(CHECK_DIR)/four_state_case; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
-	patch -s -p1 -d $$dir < tests/cases/regs_gate_no_reset.patch || { echo "FAIL four-state-case: the patch does not apply"; exit 1; }; \
-	( $(call four_state,$$dir/rtl,$$dir) ); status=$$?; \
-	if [ $$status -ne 0 ] && grep -q 'FAIL read of' $$dir/*.log; then \
-	  echo "PASS four-state-case: the check fails on tests/cases/regs_gate_no_reset.patch"; \
-	else echo "FAIL four-state-case: the check does not fail on tests/cases/regs_gate_no_reset.patch"; exit 1; fi
+	@tests/four_state_case.sh $(CHECK_DIR)/four_state_case
 
 # The flow's netlist by default. A placed database of another build folder is written out as
 # $(CHECK_DIR)/netlists/FOLDER.v, for example SCAN_NETLIST=build/own_checks/netlists/ff1.v.
 SCAN_NETLIST ?= $(BUILD_DIR)/place.v
 SCAN_MODELS := $(CHECK_DIR)/cell_models
+export SCAN_MODELS
 
 $(BUILD_DIR)/place.v: $(BUILD_DIR)/place_netlist.stamp ;
 
@@ -692,43 +476,13 @@ $(SCAN_MODELS)/cells.v: tests/scan_shift/cell_models.tcl flow/libraries.tcl $(RU
 SCAN_NETLIST_MADE = $(MAKE) --no-print-directory $(SCAN_NETLIST) \
 	|| { echo "FAIL scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
 
-# $(call scan_shift,netlist,work folder)
-define scan_shift
-mkdir -p $(2); failed=0; rm -f $(2)/chains.json; \
-python3 tests/scan_shift/scan_chains.py read $(1) $(SCAN_MODELS)/cell_pins.tsv $(2)/chains.json || failed=1; \
-if [ -f $(2)/chains.json ]; then \
-  cycles=$$(python3 -c 'import json, sys; print(64 + max(c["length"] for c in json.load(open(sys.argv[1]))["chains"]))' $(2)/chains.json); \
-  printf '%s\n' tests/scan_shift/scan_shift_tb.sv $(SCAN_MODELS)/cells.v tb/models/fakeram7_256x256.sv $(1) > $(2)/files.f; \
-  for lag in 1 -1; do \
-    label=$$( [ $$lag = 1 ] && echo "pclk 1 ns after clk" || echo "clk 1 ns after pclk" ); \
-    log=$(2)/shift_lag$$lag.log; \
-    $(call SIM_RUN,$(2)/files.f,scan_shift_tb,$(SIM_GATE_OPTIONS) +cycles=$$cycles +pclk_lag_ns=$$lag) > $$log 2>&1 \
-      || { echo "FAIL shift ($$label): the simulation ended with an error, see $$log"; failed=1; }; \
-    python3 tests/scan_shift/scan_chains.py compare $(2)/chains.json $$log "$$label" || failed=1; \
-  done; \
-else failed=1; fi; \
-if [ $$failed -eq 0 ]; then echo "PASS scan-shift: $(1)"; else echo "FAIL scan-shift: $(1)"; fi; \
-exit $$failed
-endef
-
 scan-shift: $(SCAN_MODELS)/cells.v
 	@$(SCAN_NETLIST_MADE)
-	@$(call scan_shift,$(SCAN_NETLIST),$(CHECK_DIR)/scan_shift)
+	@tests/scan_shift.sh $(SCAN_NETLIST) $(CHECK_DIR)/scan_shift
 
 scan-shift-case: $(SCAN_MODELS)/cells.v
 	@$(SCAN_NETLIST_MADE)
-	@failed=0; \
-	for fault in swap tie; do \
-	  dir=$(CHECK_DIR)/scan_shift_case/$$fault; mkdir -p $$dir; \
-	  python3 tests/cases/scan_netlist_fault.py $$fault $(SCAN_NETLIST) $(SCAN_MODELS)/cell_pins.tsv $$dir/netlist.v \
-	    || { echo "FAIL scan-shift-case $$fault: no faulty netlist"; failed=1; continue; }; \
-	  ( $(call scan_shift,$$dir/netlist.v,$$dir) ) > $$dir/check.log 2>&1; status=$$?; \
-	  grep '^FAIL' $$dir/check.log; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL shift (' $$dir/check.log; then \
-	    echo "PASS scan-shift-case $$fault: the check fails on the faulty netlist"; \
-	  else echo "FAIL scan-shift-case $$fault: the check does not fail on the faulty netlist"; failed=1; fi; \
-	done; \
-	exit $$failed
+	@tests/scan_shift_case.sh $(SCAN_NETLIST) $(CHECK_DIR)/scan_shift_case
 
 # seam timing of two abutted copies, and the routed block's figures
 # Each reads BUILD_DIR's final views, prints PASS or FAIL lines and exits 1 on a failure. A
@@ -738,75 +492,22 @@ scan-shift-case: $(SCAN_MODELS)/cells.v
 
 SEAM_DIR := $(CHECK_DIR)/seam
 REPORT_DIR := $(CHECK_DIR)/report
-SLOW_SPEF = $(firstword $(wildcard $(BUILD_DIR)/final_slow.spef) $(BUILD_DIR)/final.spef)
-
-# $(call seam_timing,work folder,corners,more variables)
-# Each corner runs the pair and the block alone, for the figures inside each copy.
-define seam_timing
-mkdir -p $(1); pids=""; failed=0; \
-for corner in $(2); do \
-  for copies in 2 1; do \
-    scope=$$( [ $$copies = 2 ] && echo pair || echo alone ); \
-    SEAM_CORNER=$$corner SEAM_COPIES=$$copies SEAM_DIR=$(1) $(3) $(SEAM_STA) scripts/seam_timing.tcl \
-      > $(1)/$${scope}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-  done; \
-done; \
-for pid in $$pids; do wait $$pid || failed=1; done; \
-for corner in $(2); do \
-  for scope in pair alone; do \
-    grep -E '^(PASS|FAIL)' $(1)/$${scope}_$$corner.log; \
-    grep -q "^seam timing of the $$scope at $$corner: " $(1)/$${scope}_$$corner.log \
-      || { echo "FAIL seam timing of the $$scope at $$corner: no result, see $(1)/$${scope}_$$corner.log"; \
-           tail -n 3 $(1)/$${scope}_$$corner.log; failed=1; }; \
-  done; \
-done; \
-SEAM_SUMMARY=1 SEAM_DIR=$(1) tclsh scripts/seam_timing.tcl | tee $(1)/inside.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
-if [ $$failed -eq 0 ]; then echo "PASS seam-timing: $(BUILD_DIR)"; else echo "FAIL seam-timing: $(BUILD_DIR)"; fi; \
-exit $$failed
-endef
 
 seam-timing:
-	@$(call seam_timing,$(SEAM_DIR),slow fast,)
+	@tests/seam_timing.sh $(SEAM_DIR) slow fast
 
 # the same at the 800 MHz grade
 seam-timing-800:
 	@$(MAKE) --no-print-directory seam-timing CLK_PERIOD=1250 SEAM_DIR=$(SEAM_DIR)_800
 
 seam-timing-case:
-	@dir=$(SEAM_DIR)/case; mkdir -p $$dir; \
-	cat $(SLOW_SPEF) tests/cases/seam_east_load.spef > $$dir/west.spef \
-	  || { echo "FAIL seam-timing-case: no SPEF copy"; exit 1; }; \
-	( $(call seam_timing,$$dir,slow,SEAM_SPEF_WEST=$$dir/west.spef) ); status=$$?; rm -f $$dir/west.spef; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL seam_setup_east_smp_slow:' $$dir/pair_slow.log; then \
-	  echo "PASS seam-timing-case: the check fails on tests/cases/seam_east_load.spef"; \
-	else echo "FAIL seam-timing-case: the check does not fail on tests/cases/seam_east_load.spef"; exit 1; fi
-
-# $(call block_report,log,more variables)
-define block_report
-mkdir -p $(dir $(1)); $(2) $(CHECK_PNR) scripts/block_report.tcl > $(1) 2>&1; status=$$?; \
-grep -E '^(PASS|FAIL|utilization|unit |u_|\(top\))' $(1); \
-grep -q '^block report: ' $(1) || { echo "FAIL block report: no result, see $(1)"; tail -n 3 $(1); status=1; }; \
-if [ $$status -eq 0 ]; then echo "PASS block-report: $(BUILD_DIR)"; else echo "FAIL block-report: $(BUILD_DIR)"; fi; \
-exit $$status
-endef
+	@tests/seam_timing_case.sh $(SEAM_DIR)/case
 
 block-report:
-	@$(call block_report,$(REPORT_DIR)/block_report.log,)
+	@tests/block_report.sh $(REPORT_DIR)/block_report.log
 
 block-report-case:
-	@failed=0; \
-	for case in late_clock:skew_slow slvt:slvt_share; do \
-	  fault=$${case%%:*}; rule=$${case#*:}; dir=$(REPORT_DIR)/case_$$fault; mkdir -p $$dir; \
-	  FAULT=$$fault FAULT_DB=$$dir/final.odb $(CHECK_PNR) tests/cases/block_report_fault.tcl > $$dir/fault.log 2>&1 \
-	    || { echo "FAIL block-report-case $$fault: no faulty copy, see $$dir/fault.log"; failed=1; continue; }; \
-	  grep -E "^$$fault: " $$dir/fault.log; \
-	  ( $(call block_report,$$dir/block_report.log,REPORT_DB=$$dir/final.odb) ) > /dev/null; status=$$?; \
-	  rm -f $$dir/final.odb; grep '^FAIL' $$dir/block_report.log; \
-	  if [ $$status -ne 0 ] && grep -q "^FAIL $$rule:" $$dir/block_report.log; then \
-	    echo "PASS block-report-case $$fault: the check fails on the faulty copy"; \
-	  else echo "FAIL block-report-case $$fault: the check does not fail on the faulty copy"; failed=1; fi; \
-	done; \
-	exit $$failed
+	@tests/block_report_case.sh $(REPORT_DIR)
 
 # hand-off views: Liberty of the functional and the shift mode at SS, TT and FF, the LEF
 # abstract and the shift mode's constraints from the routed database, one session each, the
@@ -846,43 +547,12 @@ views: $(foreach session,$(VIEW_SESSIONS),$(BUILD_DIR)/views_$(session).stamp)
 
 COMPARE_DIR := $(BUILD_DIR)/views_compare
 
-# $(call views_compare,work folder,views,more variables for the model side)
-define views_compare
-mkdir -p $(1); failed=0; \
-for view in $(2); do \
-  mode=$${view%_*}; corner=$${view#*_}; log=$(1)/$$view.log; \
-  { COMPARE_MODE=$$mode CORNER=$$corner COMPARE_DIR=$(1) COMPARE_SIDE=netlist $(CHECK_PNR) scripts/compare_views.tcl \
-    && COMPARE_MODE=$$mode CORNER=$$corner COMPARE_DIR=$(1) COMPARE_SIDE=model $(3) $(CHECK_PNR) scripts/compare_views.tcl; } \
-    > $$log 2>&1 || failed=1; \
-  grep -E '^(PASS|FAIL)' $$log; \
-  grep -q "^views compare at $$view: " $$log \
-    || { echo "FAIL views compare at $$view: no result, see $$log"; tail -n 3 $$log; failed=1; }; \
-done; \
-COMPARE_DIR=$(1) COMPARE_VIEWS="$(2)" COMPARE_SIDE=summary tclsh scripts/compare_views.tcl || failed=1; \
-if [ $$failed -eq 0 ]; then echo "PASS views-compare: $(BUILD_DIR)"; else echo "FAIL views-compare: $(BUILD_DIR)"; fi; \
-exit $$failed
-endef
-
 views-compare: views
-	@$(call views_compare,$(COMPARE_DIR),$(VIEW_NAMES),)
+	@tests/views_compare.sh $(COMPARE_DIR) $(VIEW_NAMES)
 
 # one arc moved by 20 ps in a functional and in a shift view: west_smp[5] setup, scan_en hold
-VIEW_FAULTS := func_SS:west_smp[5]:setup_rising shift_SS:scan_en:hold_rising
-
 views-compare-case: $(VIEW_DIR)/$(DESIGN)_func_SS.lib $(VIEW_DIR)/$(DESIGN)_shift_SS.lib
-	@failed=0; \
-	for fault in $(foreach fault,$(VIEW_FAULTS),'$(fault)'); do \
-	  IFS=: read -r view pin arc <<< "$$fault"; kind=$${arc%_rising}; \
-	  dir=$(COMPARE_DIR)/case_$$view; rm -rf $$dir; mkdir -p $$dir; lib=$$dir/$(DESIGN)_$$view.lib; \
-	  python3 tests/cases/shift_liberty_arc.py $(VIEW_DIR)/$(DESIGN)_$$view.lib $$lib "$$pin" $$arc clk 20 \
-	    || { echo "FAIL views-compare-case $$view: no shifted view"; failed=1; continue; }; \
-	  ( $(call views_compare,$$dir,$$view,VIEW_LIB=$$lib) ) > $$dir/check.log; status=$$?; \
-	  rm -f $$lib; grep '^FAIL' $$dir/check.log; \
-	  if [ $$status -ne 0 ] && grep "^FAIL views_$${view}_$$kind: " $$dir/check.log | grep -qF " at $$pin "; then \
-	    echo "PASS views-compare-case $$view: the comparison fails on $$pin $$kind moved by 20 ps"; \
-	  else echo "FAIL views-compare-case $$view: the comparison does not fail on $$pin $$kind moved by 20 ps"; failed=1; fi; \
-	done; \
-	exit $$failed
+	@tests/views_compare_case.sh $(COMPARE_DIR) $(VIEW_DIR)
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -896,15 +566,7 @@ lef-check: pin-table
 
 # east_smp[3] moved 0.96 um north in a copy of the abstract, against the table of the original
 lef-check-case: pin-table
-	@dir=$(LEF_CHECK_DIR)/case; rm -rf $$dir; mkdir -p $$dir; \
-	python3 tests/cases/move_lef_pin.py $(VIEW_LEF) $$dir/moved_pin.lef \
-	  || { echo "FAIL lef-check-case: no copy with the pin moved"; exit 1; }; \
-	python3 scripts/check_lef_pins.py $$dir/moved_pin.lef $(HANDOFF_DIR)/$(DESIGN)_pins.csv $(TECH_LEF) \
-	  > $$dir/check.log; status=$$?; \
-	grep '^FAIL' $$dir/check.log; \
-	if [ $$status -ne 0 ] && grep -qF 'FAIL signal_pins: ' $$dir/check.log && grep -qF 'east_smp[3] offset' $$dir/check.log; then \
-	  echo "PASS lef-check-case: the check fails on east_smp[3] moved by 0.96 um"; \
-	else echo "FAIL lef-check-case: the check does not fail on east_smp[3] moved by 0.96 um"; exit 1; fi
+	@tests/lef_check_case.sh $(LEF_CHECK_DIR)/case $(VIEW_LEF) $(HANDOFF_DIR)/$(DESIGN)_pins.csv $(TECH_LEF)
 
 # The kit has one set of extraction rules, so the one SPEF serves every corner. The
 # comparison and the abstract check run last, and their output stays with the files they
@@ -917,7 +579,7 @@ handoff: $(BUILD_DIR)/gds.stamp views
 	cp $(BUILD_DIR)/spares.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 	cp $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_DIR)/
 	python3 scripts/pin_table.py $(VIEW_LEF) $(HANDOFF_DIR)
-	@( $(call views_compare,$(COMPARE_DIR),$(VIEW_NAMES),) ) > $(HANDOFF_DIR)/views_compare.txt; status=$$?; \
+	@tests/views_compare.sh $(COMPARE_DIR) $(VIEW_NAMES) > $(HANDOFF_DIR)/views_compare.txt; status=$$?; \
 	cat $(HANDOFF_DIR)/views_compare.txt; \
 	python3 scripts/check_lef_pins.py $(VIEW_LEF) $(HANDOFF_DIR)/$(DESIGN)_pins.csv $(TECH_LEF) \
 	  > $(HANDOFF_DIR)/lef_check.txt || status=1; \
