@@ -141,36 +141,16 @@ pclk-matrix:
 	MATRIX_BUILD=build/pclk_matrix_$(MATRIX_PERIOD) tests/pclk_matrix/run_matrix.sh $(MATRIX_PERIOD) $(CHECK_THREADS)
 
 # Refusals during the initialization sweep (interface specification, section "Core reset").
-# apb_errors runs at both periods on a copy of the RTL for each case: a core that turns ready
-# 16 cycles early and a register file that answers before the core is ready, which must fail
-# on an access answered OKAY where PSLVERR was due, and a core that turns ready 2 cycles late,
-# which must fail on the read at the ready edge answered PSLVERR.
+# apb_errors runs at both periods on a copy of the RTL for each case in the script: a core that
+# turns ready 16 or 2 cycles early and a register file that answers before the core is ready
+# must fail on an access answered OKAY where PSLVERR was due, and a core that turns ready 1 or
+# 2 cycles late on the read at the ready edge answered PSLVERR.
 .PHONY: apb-ready-case
 
 APB_READY_CASE_DIR ?= build/own_checks/apb_ready_case
-APB_READY_CASES := ready_16_early:refused answer_before_ready:refused ready_2_late:answered
 
 apb-ready-case:
-	@dir=$(APB_READY_CASE_DIR); rm -rf $$dir; failed=0; \
-	for entry in $(APB_READY_CASES); do \
-	  case=$${entry%%:*}; \
-	  if [ $${entry#*:} = refused ]; then want='answered OKAY, expected PSLVERR'; else want='answered PSLVERR, expected OKAY'; fi; \
-	  mkdir -p $$dir/$$case; cp -r rtl $$dir/$$case/rtl; \
-	  if ! patch -s -p1 -d $$dir/$$case < tests/cases/$$case.patch > $$dir/$$case/patch.log 2>&1; then \
-	    echo "FAIL apb-ready-case: tests/cases/$$case.patch does not apply"; failed=1; continue; \
-	  fi; \
-	  sed "s|^rtl/|$$dir/$$case/rtl/|" tb/bench.f > $$dir/$$case/files.f; \
-	  for period in $(BENCH_PERIODS); do \
-	    log=$$dir/$$case/run_$$period.log; \
-	    $(call SIM_RUN,$$dir/$$case/files.f,vechta_eq_tb,+test=apb_errors +period_ns=$$period) > $$log 2>&1; code=$$?; \
-	    reason=$$(grep -m 1 '^BENCH FAIL' $$log); \
-	    if [ $$code -ne 0 ] && echo "$$reason" | grep -q "$$want"; then \
-	      echo "$$case at $$period ns: $$reason"; \
-	    else echo "FAIL apb-ready-case: $$case does not fail with '$$want' at $$period ns, see $$log"; failed=1; fi; \
-	  done; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS apb-ready-case: every fault fails apb_errors at both periods"; fi; \
-	exit $$failed
+	@APB_READY_CASE_DIR=$(APB_READY_CASE_DIR) tests/apb_ready_case.sh $(BENCH_PERIODS)
 
 # The 900 MHz grade's design file (scripts/grade_design.py) must be design.json with only clk
 # changed. The case checks two copies that differ elsewhere, the 4:1 run's period and pclk's
