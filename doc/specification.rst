@@ -1328,10 +1328,11 @@ stays empty (``make bench-sweep-case`` shows the check failing with ``pclk`` at 
        written while the slot is disabled, a refused write with the restart bit, and other
        slots that keep their state
 
-Each project check prints PASS or FAIL lines and fails on a missing input. The targets
+Each project check is a script under ``tests/`` named for its ``make`` target. It prints PASS
+or FAIL lines and fails on a missing input or variable. Each ``*-case`` target (for example
 ``make four-state-case``, ``make scan-shift-case``, ``make gate-open-case``, ``make
-restart-first-frame-case`` and ``make grade-design-case`` run those checks on bad inputs from
-the test cases and pass only when the checks fail there. ``make sim`` runs the twelve bench
+apb-ready-case``, ``make restart-first-frame-case`` and ``make grade-design-case``) runs its
+check on bad inputs from ``tests/cases/`` and passes only when the check fails there. ``make sim`` runs the twelve bench
 runs, with the clock-gate checks bound, at both grades' periods, and ``make gate-open-case``
 runs at both as well.
 
