@@ -70,3 +70,16 @@ clone of the repository carries no tags, so none is relied on.
        edges that can take it, as the interface specification now states (design review T1
        to T3). RTL changed in a comment only; netlist and layout equal release 1.3's byte for
        byte, and every sign-off figure equals release 1.3's (run record "Release 1.4").
+   * - 1.5
+     - 1fab511
+     - @RECORD@
+     - 2026-12-21
+     - Hand-off cleanup with the layout unchanged. The testbench's ``clk`` has each period exact
+       at its 1 ps precision, so the 900 MHz grade's runs see 1.111 ns (release 1.4: 1.112 ns),
+       and ``apb_errors`` places its timed accesses to the cycle, with the read at the ready
+       edge at c = b + 255 and two accesses at the either-way edge, so that a core one cycle
+       late fails. The own checks are scripts under ``tests/``, a check whose cases no longer
+       applied is removed, and the known limitations are listed in the specification. Netlist
+       and routed layout equal release 1.4's byte for byte, and every sign-off figure equals
+       release 1.4's but the 900 MHz power figures, 31.131 mW for the block against 31.114 mW
+       (run record "Release 1.5").

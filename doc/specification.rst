@@ -1496,6 +1496,13 @@ the reason it stands and where it was found.
        0.8 ps).
      - No build has shown a larger difference.
      - section "Post-route ECO", run record "Post-route ECO"
+   * - Ten bad cases run only by hand: those of the floorplan, spare, ECO route, four-state,
+       scan shift, seam timing, block report, view comparison and abstract checks and of the
+       bench's sweep. The four-state case failed on its patch instead of on the check from
+       commit 1f38f64 until release 1.5, and nothing noticed.
+     - CI runs the function checks and the flow through placement, and ``make signoff`` runs
+       the own checks on the routed layout but not their bad cases.
+     - run record "Release 1.5"
    * - No fix has used a spare cell yet.
      - Their use by metal alone rests on the wiring that ``make check-spares`` checks.
      - ``make check-spares``

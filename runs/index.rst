@@ -341,3 +341,15 @@ detailed routing cleared in every routed run. Area is the core area and its util
      - 1
      - 0 judged
      - 47,411 um², 53.38%
+   * - Release build (`Release 1.5`)
+     - 1fab511
+     - 1
+     - SIGNOFF PASS for both grades with --record and with --release, every power goal met,
+       own checks passed, hand-off built; the bench's clk exact at 1.111 ns; slack at
+       1.111 ns, +187.6 ps at 1.25 ns; netlist and routed layout equal to release 1.4's
+     - +48.6
+     - 0
+     - +10.8 (FF)
+     - 1
+     - 0 judged
+     - 47,411 um², 53.38%

@@ -24,7 +24,7 @@ vechta_eq_900,exceptions,11
 vechta_eq_900,hold_slack_ns,0.010798
 vechta_eq_900,max_delays_ns,1.111
 vechta_eq_900,period_ns,1.111
-vechta_eq_900,power_mw,31.1135
+vechta_eq_900,power_mw,31.1305
 vechta_eq_900,setup_slack_ns,0.048598
 vechta_eq_900,synth_cells,47288
 vechta_eq_900,timed_endpoints,47012
