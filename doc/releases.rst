@@ -72,7 +72,7 @@ clone of the repository carries no tags, so none is relied on.
        byte, and every sign-off figure equals release 1.3's (run record "Release 1.4").
    * - 1.5
      - 1fab511
-     - @RECORD@
+     - 6ae2d14
      - 2026-12-21
      - Hand-off cleanup with the layout unchanged. The testbench's ``clk`` has each period exact
        at its 1 ps precision, so the 900 MHz grade's runs see 1.111 ns (release 1.4: 1.112 ns),
