@@ -160,10 +160,10 @@ cycle figures are estimates.
      - ``+test=silent_slot`` (its silent start also run on the design before the change,
        where it failed)
    * - R12
-     - A per-slot write waits up to a frame period in the core. A one-cycle APB reset dropped
-       its request, and the APB side raised the request of a new write while the old
-       acknowledge was still low. The acknowledge of the old write then completed the new one,
-       which was never performed.
+     - A per-slot write waits 4 to 19 cycles longer than a register access in the core. A
+       one-cycle APB reset dropped its request, and the APB side raised the request of a new
+       write while the old acknowledge was still low. The acknowledge of the old write then
+       completed the new one, which was never performed.
      - high
      - Already handled by the fix of R4: the register file abandons a request that falls
        before its answer and raises no acknowledge for it, and the APB side waits for the
@@ -239,7 +239,10 @@ cycle figures are estimates.
      - The sweep writes only the state words (phase macro 0, even addresses), each with an
        initial flag of its own (bit 242) that the slot's first enabled frame treats as a
        restart and clears. A requested restart (bit 241) is cleared only by a frame that found
-       it set, so a request made during the first frame is carried out by the next.
+       it set, so a request made during the first frame is carried out by the next frame,
+       unless the first frame also found a restart pending and the request is merged into it
+       (Vechta-EQ interface specification, sections "Initial contents" and "Meeting
+       requests").
      - ``make restart-first-frame`` (seen to fail with the flag on bit 241,
        ``make restart-first-frame-case``); the locked bench's runs from random and all-ones
        starts of the SRAMs; ``make four-state``; the sign-off's ``goals``

@@ -365,7 +365,9 @@ Core reset alone
 captured. It empties the input and result FIFOs without counting what they held, stops an echo
 search without a result or interrupt, and clears the core's side of the APB handshake.
 ``irq`` falls within three ``pclk`` cycles. The W, M and E registers keep running, so the
-neighbours' traffic passes, and no local result is inserted. After the release the core writes
+neighbours' traffic passes. With edge a the first rising ``clk`` edge that samples ``rst_n``
+low, no local result is inserted after edge a + 2. A result at the head of the result FIFO in
+cycle a + 1 is still loaded into E at edge a + 2. After the release the core writes
 the state word of every slot in phase SRAM 0 (256 cycles), which returns every slot to its
 initial state at its first frame, and is then ready.
 
@@ -409,8 +411,8 @@ APB
    * - select
      - one ``psel`` per instance
    * - wait states
-     - four for a register access at the clock ratio of 8:1, up to about one frame period
-       (16 ``clk`` cycles) more for SLOT_CFG, and more during and after a reset
+     - four for a register access at the clock ratio of 8:1, 4 to 19 ``clk`` cycles more for
+       SLOT_CFG, and more during and after a reset
    * - time-out
      - none, the bridge must wait for ``pready``
    * - error

@@ -527,8 +527,8 @@ and acknowledge. The core performs the access once and answers. ``pready`` is th
 one ``pclk`` cycle with ``pslverr`` and, for a read, ``prdata``. ``pready`` is low in all
 other cycles. At the specified clock ratio of 8:1 a register access completes with ``pready``
 high in the fifth ``pclk`` cycle of its access phase (four wait states). A SLOT_CFG access
-also waits for the per-slot cycles of the frame schedule (see Access schedule), which adds up
-to about one frame period, and the first transfer after an APB reset may wait longer (see
+also waits for the per-slot cycles of the frame schedule (see Access schedule), which adds 4
+to 19 ``clk`` cycles, and the first transfer after an APB reset may wait longer (see
 APB reset). A transfer never times out. ``prdata`` holds the data of the last completed
 transfer, which is 0 after a write or a refused transfer.
 
@@ -646,9 +646,10 @@ Register map
      - s = 0 to 127, held in the slot's state word. restart is write-only and reads 0
 
 RW is read and write, RO read only, WO write only, RW1C read and write 1 to clear, and RO, WC
-read only with a write of any value clearing the register. The drop counters saturate at
-0xFFFF. The reset values of SLOT_CFG are written by the initialization sweep. A SLOT_CFG access
-is carried out by the frame controller in the per-slot cycles of the frame schedule. A
+read only with a write of any value clearing the register. The drop counters count a drop at
+the edge that ends the cycle after it, and saturate at 0xFFFF. The reset values of SLOT_CFG
+are written by the initialization sweep. A SLOT_CFG access is carried out by the frame
+controller in the per-slot cycles of the frame schedule. A
 SLOT_CFG write with restart = 1 requests a restart of the slot (see State of a slot), and a
 write with restart = 0 leaves a pending request in place.
 
@@ -1044,10 +1045,12 @@ a coefficient word is read at t = 8 + c and written at t = 16 + c', where c and 
 stream cycles of its first and last tap, because stream cycle c reaches the lanes at t = 11 + c
 and its updated taps return at t = 15 + c.
 
-A per-slot APB access reads the state word of P0 at frame phase 10 and, for a write, writes it
-at frame phase 12. The frame controller acknowledges the access to the register file at frame
-phase 13. The frame accesses of P0 fall on frame phases 1, 2, 4, 6 and 8, so the per-slot
-access never meets them and never splits the late read-modify-write.
+A per-slot APB access reads the state word of P0 at the first frame phase 10 after the cycle
+in which the core performs it and, for a write, writes it at the frame phase 12 that follows.
+The frame controller acknowledges the access to the register file at frame phase 13, so the
+core answers 4 to 19 cycles later than for a register access. The frame accesses of P0 fall
+on frame phases 1, 2, 4, 6 and 8, so the per-slot access never meets them and never splits
+the late read-modify-write.
 
 Initial contents
 ----------------
@@ -1058,8 +1061,9 @@ whatever they held. The slot's first enabled frame finds the initial flag and st
 initial values below in place of what it reads, as a restart does: it clears every valid
 flag, its write-backs store the values it then computes, and its late write clears the flag,
 so nothing that a word held before is used. The flag is not a restart request. A restart
-written during that frame is carried out by the next frame of the slot, as after the sweep of
-release 1.1, which wrote every word. Frames of a disabled slot read only and leave the flag.
+written during that frame is carried out by the next frame of the slot, unless the frame also
+found a restart pending. It then carries out that restart, and the request is merged into it
+(see Meeting requests). Frames of a disabled slot read only and leave the flag.
 The initial values are:
 
 .. list-table::
@@ -1100,12 +1104,14 @@ During the core reset:
 * the configuration registers, IRQ_STATUS, the drop counters, ECHO_LAG and ECHO_PEAK take the
   values of the register map, so CTRL.enable is 0 and nothing is captured,
 * the input and result FIFOs are emptied, and the samples and results in them and in the
-  pipeline are lost without being counted,
+  pipeline are lost without being counted, except a result loaded into E at edge a + 2 (see
+  the last item),
 * an echo search stops without a result and without an interrupt,
 * the core's side of the APB handshake is cleared, and ``irq`` falls within three ``pclk``
   cycles,
 * the W, M and E registers keep running, so ``east_smp`` and ``east_res`` still follow the
-  west inputs three cycles later, and no local result is inserted.
+  west inputs three cycles later, and no local result is inserted after edge a + 2. A result
+  at the head of the result FIFO in cycle a + 1 is still loaded into E at edge a + 2.
 
 From edge b + 2 the initialization sweep steps through the 256 addresses, one per cycle, and
 writes the state word of each slot, which returns SLOT_CFG to delay 1 and enable 1 and all
@@ -1149,7 +1155,7 @@ bound only on an access with c = b + 253 taken at c + 3, where the synchronizer'
 decides, so a test at the ports cannot be sure to catch it. A core that turns ready two cycles
 early breaks the bound on every access with c = b + 253, and one that turns ready a cycle late
 on an access with c = b + 255 taken at c + 2.
-``pready`` rises one to four ``pclk`` cycles after the core performed the access, behind the
+``pready`` rises one to four ``pclk`` cycles after the core answered the access, behind the
 acknowledge's ``pclk`` synchronizer, and does not tell which side of the ready edge the access
 was taken.
 
@@ -1217,15 +1223,18 @@ APB accesses cannot meet.
    * - SLOT_CFG write with restart against frames of the same slot
      - The first enabled frame that starts after the transfer completes carries out the
        restart, unless an earlier one has. A frame in flight may carry it out if it started
-       after the core performed the write. A request that the core performs after the state
-       read (t = 1) and before the late write (t = 56) of a frame that carries out a restart is
-       merged into that restart, and no later frame restarts for it. A request performed after
-       that late write is carried out by the next enabled frame.
+       after the core performed the write. The request is written into the state word at
+       frame phase 12 (see Access schedule). If that write falls after the state read (t = 1)
+       and before the late read (t = 54) of an enabled frame that found a restart pending, which
+       holds for a request that the core performs from t = −6 to t = 41, the request is merged
+       into that frame's restart, and no later frame restarts for it. A request that the core
+       performs from t = 42 on is written after the late write (t = 56) and is carried out by
+       the next enabled frame.
    * - CTRL write during traffic
      - Capture uses CTRL.enable and CTRL.antenna from the cycle after the write is performed.
        Samples already captured are processed.
-   * - Write to a drop counter in the cycle of a drop
-     - The counter is cleared and the drop is counted, so it reads 1.
+   * - Write to a drop counter in the cycle of a drop or in the cycle after it
+     - The counter is cleared and the drop is counted after the clear.
    * - IRQ_STATUS write of 1 in the cycle in which a search completes
      - The completion wins and IRQ_STATUS.echo stays 1.
    * - APB access against the core reset or the sweep

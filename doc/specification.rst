@@ -318,8 +318,9 @@ initialization sweep, which steps through the 256 addresses in 256 cycles and wr
 slot's state word in phase macro 0 with an initial flag. The slot's first enabled frame
 treats the flag as a restart, which gives the taps, histories, stored error and phase flags
 their initial values in place of the words it reads, so the other words and macros need no
-sweep. The flag is kept apart from a requested restart (bit 241), so that a restart written
-during that frame is still carried out by the next one (design review P6). Up to release 1.1
+sweep. The flag is kept apart from a requested restart, bit 241 (design review P6), and what
+a restart written during that frame does is given in the Vechta-EQ interface specification,
+section "Initial contents". Up to release 1.1
 the sweep wrote every address of all six macros. No sample is captured and
 APB accesses are refused until the sweep is done. The
 APB reset ``presetn`` is used directly by ``eq_apb``. The W, M and E registers of the cascade
@@ -1369,8 +1370,10 @@ runs at both as well.
        files. ``make gate-duty`` prints each gate's duty on the workload
      - ``make sim``
    * - restart in a slot's first frame
-     - a SLOT_CFG restart written while a slot runs its first frame after the sweep is
-       carried out by the next frame (design review P6)
+     - a SLOT_CFG restart written while a slot runs its first frame after the sweep, with no
+       restart pending, is carried out by the next frame (Vechta-EQ interface specification,
+       section "Initial contents"; design review P6). The case of a first frame that also
+       found a restart pending is not run
      - ``make restart-first-frame``
    * - clock report
      - insertion delay, skew over flip-flops, SRAM offset, port-register window, printed by
@@ -1503,6 +1506,14 @@ the reason it stands and where it was found.
      - CI runs the function checks and the flow through placement, and ``make signoff`` runs
        the own checks on the routed layout but not their bad cases.
      - run record "Release 1.5"
+   * - No check of the project was written for four rules of the interface specification: a
+       drop counter written in the cycle of a drop or the cycle after it, the SLOT_CFG answer
+       4 to 19 cycles after that of a register access, a result loaded into E at edge a + 2 of
+       a core reset, and a restart request merged into the restart of a frame that found one
+       pending (t = −6 to 41).
+     - The rules were written down from the RTL, whose function did not change.
+     - interface specification, sections "Register map", "Access schedule", "Core reset" and
+       "Meeting requests"
    * - No fix has used a spare cell yet.
      - Their use by metal alone rests on the wiring that ``make check-spares`` checks.
      - ``make check-spares``
