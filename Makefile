@@ -102,8 +102,8 @@ power-split: $(BUILD_DIR)/gds.stamp
 	@python3 scripts/power_split.py $(POWER_RUN) --labels=$(DESIGN) --banks --trees=$(BUILD_DIR)/reports/gate_trees.txt \
 		| tee $(BUILD_DIR)/reports/power_split.txt
 
-# A SLOT_CFG restart written during a slot's first frame after the sweep, which must be carried
-# out by the next frame (design review P6). The case runs the bench on a copy of the RTL with
+# A SLOT_CFG restart written during a slot's first frame after the sweep, with no restart
+# pending, which must be carried out by the next frame (design review P6). The case runs the bench on a copy of the RTL with
 # the sweep's initial flag on the restart bit, where the check must fail.
 .PHONY: restart-first-frame restart-first-frame-case
 

@@ -343,7 +343,7 @@ module eq_frame_ctrl
   assign slot_write_now = slot_busy_q && slot_write && phase_q == SLOT_WRITE_PHASE;
 
   // The initialization sweep writes only the state words (macro 0, even addresses), each with
-  // a restart pending; the slot's first enabled frame carries out that restart.
+  // the initial flag, from which the slot's first enabled frame starts (see eq_phase_store).
   always_comb begin
     phase_ce[0] = (init_active && !init_addr_q[0]) || read_state || read_history || shift_write || late_read
                || late_write || slot_read || slot_write_now;

@@ -57,8 +57,8 @@ module eq_phase_store
 
   // The sweep writes only the state word: enabled, delay 1 and the initial flag, which makes
   // the slot's first enabled frame start from the initial state in place of the words and
-  // macros that the sweep leaves unwritten. The flag is kept apart from a requested restart,
-  // so that a request made during that frame is still carried out by the next one.
+  // macros that the sweep leaves unwritten. The flag is kept apart from a requested restart: a
+  // request made during that frame restarts the next one, or merges into a restart it found.
   localparam logic [255:0] INITIAL_STATE = 256'(1) << INITIAL_BIT | 256'(1) << ENABLE_BIT | 256'(1) << DELAY_LSB;
 
   logic [255:0] macro_wdata [2];

@@ -399,7 +399,7 @@ module eq_regs (
   end
 
   // drop counters
-  // a drop in the cycle of a clearing write is counted
+  // the drop flags are registered, so a drop counts at the edge ending the cycle after it
   // The three counters are one bank behind a clock gate that opens on their loads. Its enable
   // includes the core reset, because these flops clear only on a clock edge.
   logic drop_count_load;

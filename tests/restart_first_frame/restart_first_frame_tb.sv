@@ -1,5 +1,5 @@
-// A SLOT_CFG restart written during a slot's first frame after the initialization sweep must
-// be carried out by the slot's next frame. With STEP = 0 every frame adapts strongly, so
+// A SLOT_CFG restart written during a slot's first frame after the sweep, with no restart
+// pending, must be carried out by the slot's next frame. With STEP = 0 every frame adapts strongly, so
 // equal samples give equal results only from equal states: the second result must equal the
 // first (both start from the initial state) and the third must not (it follows an adapted
 // frame).
