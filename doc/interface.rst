@@ -1062,8 +1062,9 @@ initial values below in place of what it reads, as a restart does: it clears eve
 flag, its write-backs store the values it then computes, and its late write clears the flag,
 so nothing that a word held before is used. The flag is not a restart request. A restart
 written during that frame is carried out by the next frame of the slot, unless the frame also
-found a restart pending. It then carries out that restart, and the request is merged into it
-(see Meeting requests). Frames of a disabled slot read only and leave the flag.
+found a restart pending and the request is written into the state word before the frame's
+late read. The frame then carries out that restart, and the request is merged into it (see
+Meeting requests). Frames of a disabled slot read only and leave the flag.
 The initial values are:
 
 .. list-table::
