@@ -113,6 +113,18 @@ restart-first-frame:
 restart-first-frame-case:
 	@tests/restart_first_frame_case.sh $(CHECK_DIR)/restart_first_frame_case
 
+# A core reset that cuts a SLOT_CFG read, at each cycle from before the read of the state word
+# to after its answer, each followed by a SLOT_CFG read in the first frame after the sweep, which
+# must return the reset values, at both grades' periods. The case runs it on a copy of the RTL
+# whose per-slot busy flag keeps its value through the reset, where the check must fail.
+.PHONY: slot-reset slot-reset-case
+
+slot-reset:
+	@tests/slot_reset.sh rtl $(CHECK_DIR)/slot_reset $(BENCH_PERIODS)
+
+slot-reset-case:
+	@tests/slot_reset_case.sh $(CHECK_DIR)/slot_reset_case $(BENCH_PERIODS)
+
 # Duty of each clock gate on the workload, from the bound checks' counts: the figures of the
 # specification's table of gates.
 .PHONY: gate-duty
@@ -408,6 +420,8 @@ ci-gates:
 	$(MAKE) --no-print-directory apb-ready-case
 	$(MAKE) --no-print-directory restart-first-frame
 	$(MAKE) --no-print-directory restart-first-frame-case
+	$(MAKE) --no-print-directory slot-reset
+	$(MAKE) --no-print-directory slot-reset-case
 
 ci-flow: check-place
 

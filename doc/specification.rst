@@ -1332,7 +1332,8 @@ stays empty (``make bench-sweep-case`` shows the check failing with ``pclk`` at 
 Each project check is a script under ``tests/`` named for its ``make`` target. It prints PASS
 or FAIL lines and fails on a missing input or variable. Each ``*-case`` target (for example
 ``make four-state-case``, ``make scan-shift-case``, ``make gate-open-case``, ``make
-apb-ready-case``, ``make restart-first-frame-case`` and ``make grade-design-case``) runs its
+apb-ready-case``, ``make restart-first-frame-case``, ``make slot-reset-case`` and ``make
+grade-design-case``) runs its
 check on bad inputs from ``tests/cases/`` and passes only when the check fails there. ``make sim`` runs the twelve bench
 runs, with the clock-gate checks bound, at both grades' periods, and ``make gate-open-case``
 runs at both as well.
@@ -1375,6 +1376,15 @@ runs at both as well.
        section "Initial contents"; design review P6). The case of a first frame that also
        found a restart pending is not run
      - ``make restart-first-frame``
+   * - core reset against a SLOT_CFG access
+     - a core reset at each of 32 cycles from before a SLOT_CFG read reads the state word to
+       after its answer, each followed by a SLOT_CFG read of another slot that the core
+       performs before frame phase 10 of the first frame after the sweep, which must return
+       the reset values 0x101 (Vechta-EQ interface specification, section "Core reset"), at
+       both grades' periods. The bench times both reads from the ports and does not check
+       that the second falls in the first frame; ``make slot-reset-case`` fails it on a
+       per-slot busy flag that keeps its value through the reset
+     - ``make slot-reset``
    * - clock report
      - insertion delay, skew over flip-flops, SRAM offset, port-register window, printed by
        the clock-tree stage and the stages after it
